@@ -86,9 +86,10 @@ if globals().get("fill", "1") == "1":
             cell.shapes(layout.layer(number, FILL)).insert(pya.Box(*[um(value) for value in box]))
         return cell
 
+    # Align the pattern to each free polygon, which packs more squares into the narrow gaps between routes
     def fill(name, free, cell, width, height, pitch_x, pitch_y):
         top.fill_region(free, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
-                        pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)), pya.Point(0, 0))
+                        pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)), None)
 
     # Outline the memories and the rows of cells
     memories = pya.Region()

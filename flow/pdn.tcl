@@ -24,9 +24,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # Keep the Metal5 straps between the Metal1 rails
 # A strap over a rail blocks that rail's via stacks to TopMetal1, so each strap lies in the middle of a row.
-# The pitch is a whole number of row pairs, which keeps the straps of both nets mid-row.
+# The offset places the strap's centre line, and the pitch is a whole number of row pairs, which keeps the
+# straps of both nets mid-row, clear of the other net's via landings.
 set row_height 3.78
-set strap_offset [expr {5.5 * $row_height - $metal5_strap_width / 2.0}]
+set strap_offset [expr {5.5 * $row_height}]
 set strap_spacing [expr {$metal5_strap_pitch / 2.0 - $metal5_strap_width}]
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
   -offset $strap_offset -spacing $strap_spacing
