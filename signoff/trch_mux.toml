@@ -1,6 +1,11 @@
 include = "signoff/trch_mux.limits.toml"
 design = "design.json"
 
+[vars]
+power_run = "test=workload"
+power_from = "burst_start_ns"
+power_to = "burst_end_ns"
+
 [files]
 synth = "build/trch_mux/1_synth.v"
 def = "build/trch_mux/final.def"
@@ -82,3 +87,36 @@ reason = "the BIST start and the STATUS clear toggle enter clk through tm_sync i
 scheme = "qualified"
 from = ["u_tap.clear_mask_q"]
 reason = "the clear mask is stable for many jtag_tck cycles before its toggle, and clk uses it only on a synchronized toggle"
+
+# Power on the workload's burst, with every lane busy, fed at the chip's TopMetal2 taps
+# Each source is the middle of a supply pin, 10 um inside the die edge on the TopMetal1 strap under the tap.
+# The drop with BIST running takes the bist run and its span instead:
+# -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns
+[power]
+mode = "func"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+sources.VDD = [
+  ["TopMetal1", 285.08, 1785.5],
+  ["TopMetal1", 885.08, 10.0],
+  ["TopMetal1", 1485.08, 1785.5],
+  ["TopMetal1", 1985.08, 10.0],
+  ["TopMetal1", 2585.08, 1785.5],
+]
+sources.VSS = [
+  ["TopMetal1", 335.08, 10.0],
+  ["TopMetal1", 835.08, 1785.5],
+  ["TopMetal1", 1435.08, 10.0],
+  ["TopMetal1", 2035.08, 1785.5],
+  ["TopMetal1", 2635.08, 10.0],
+]
+
+# Faults special to this design
+[[fault]]
+patch = "tests/faults/crc16_polynomial.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tdo_rising_edge.patch"
+fails = "bench"
