@@ -69,6 +69,9 @@ views: $(DESIGN)/final.gds $(DESIGN)/12_eco.odb $(DESIGN)/spare_cells.csv
 	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(PNR) -log $(VIEWS)/views_$${mode}_$$corner.log flow/views.tcl || exit 1; \
 	  done; \
 	done
+	for mode in func shift; do \
+	  VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=1 $(PNR) -log $(VIEWS)/views_$${mode}_sdc.log flow/views.tcl || exit 1; \
+	done
 	cp $(DESIGN)/final.gds $(VIEWS)/trch_mux.gds
 	cp $(DESIGN)/12_eco.spef $(VIEWS)/trch_mux.spef
 	cp $(DESIGN)/spare_cells.csv $(VIEWS)/trch_mux_spare_cells.csv

@@ -10,17 +10,37 @@ read_db $build/12_eco.odb
 read_liberty [set cell_lib_$corner]
 foreach lib [set macro_libs_$corner] { read_liberty $lib }
 read_spef $build/12_eco.spef
-read_mode $mode
+
+# Write the mode's constraints as the timer holds them after the tree, in a session of their own
+if {[info exists ::env(VIEW_SDC)]} {
+  read_mode $mode
+  write_sdc -map_hpins $views/trch_mux_$mode.sdc
+  puts "views: wrote trch_mux_$mode.sdc"
+  exit
+}
+
+# Read the mode's constraints without the input drivers
+# A driving cell would enter every arc of the timing model, the clock ports' too, and the chip gives each
+# port a driver of its own.
+set model_sdc $views/model_sdc_$mode
+file mkdir $model_sdc
+foreach name [list trch_mux.sdc trch_mux_$mode.sdc] {
+  set file [open constraints/$name]
+  set text [read $file]
+  close $file
+  set text [regsub -all -line {^set_driving_cell .*$} $text ""]
+  set text [string map [list "source constraints/" "source $model_sdc/"] $text]
+  set file [open $model_sdc/$name w]
+  puts -nonewline $file $text
+  close $file
+}
+set ::clock_tree_built 1
+read_constraints $model_sdc/trch_mux_$mode.sdc
+set_propagated_clock [all_clocks]
 
 # Write the timing model
 write_timing_model -library_name trch_mux_${mode}_$corner -cell_name trch_mux $views/trch_mux_${mode}_$corner.lib
 puts "views: wrote trch_mux_${mode}_$corner.lib"
-
-# Write the mode's constraints as the timer holds them after the tree
-if {$corner eq "slow"} {
-  write_sdc -map_hpins $views/trch_mux_$mode.sdc
-  puts "views: wrote trch_mux_$mode.sdc"
-}
 
 # Write the abstract and the netlists once
 if {$corner eq "slow" && $mode eq "func"} {
