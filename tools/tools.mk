@@ -13,6 +13,14 @@ PNR := laypnr -threads $(THREADS) -no_splash -exit
 # Simulation
 SIM := poppy
 
+# Gate-level simulation of a netlist from X, with the kit's cell and memory models and no timing
+# $(1) the build folder, $(2) the top module, $(3) the model and source files, $(4) an include folder.
+# Exits non-zero on $error or $fatal; the log is $(1)/sim.log.
+define sim_netlist
+	printf '%s\n' -DFUNCTIONAL +incdir+$(4) $(3) > $(1)/sources.f
+	$(SIM) sim -f $(1)/sources.f --timescale 1ns/1ps -nospecify --top $(2) 2>&1 | tee $(1)/sim.log
+endef
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -78,6 +86,14 @@ define equiv_check
 	  "log_file: 'equiv.log'" > $(2)/layout/job.yaml
 	@echo "equivalence: synthesized netlist against the placed netlist"
 	cd $$(realpath $(2)/layout) && $(EQUIV) --config job.yaml
+endef
+
+# Four-state simulation from x, with the kit's models and no timing
+# $(1) file list, $(2) design sources, $(3) top module, $(4) log. Registers and memories keep the
+# simulator's own x start, so no initialisation option is given.
+SIM_THREADS := 4
+define sim_four_state
+	timeout 1800 $(SIM) sim -f $(1) $(2) --top $(3) --seed 1 --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads $(SIM_THREADS) 2>&1 | tee $(4)
 endef
 
 # Presence of the tools, for CI
