@@ -81,15 +81,16 @@ if globals().get("fill", "1") == "1":
         return region
 
     def fill_cell(name, shapes):
+        if layout.has_cell(name):
+            return layout.cell(name)
         cell = layout.create_cell(name)
         for number, box in shapes:
             cell.shapes(layout.layer(number, FILL)).insert(pya.Box(*[um(value) for value in box]))
         return cell
 
-    # Align the pattern to each free polygon, which packs more squares into the narrow gaps between routes
-    def fill(name, free, cell, width, height, pitch_x, pitch_y):
+    def fill(name, free, cell, width, height, pitch_x, pitch_y, origin=(0.0, 0.0)):
         top.fill_region(free, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
-                        pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)), None)
+                        pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)), pya.Point(um(origin[0]), um(origin[1])))
 
     # Outline the memories and the rows of cells
     memories = pya.Region()
@@ -106,7 +107,11 @@ if globals().get("fill", "1") == "1":
 
     # Fill the routing layers with 3 um squares, then 2 um and 1 um squares in what is left
     # Metal1 fill stays out of the rows. The memories hold Metal1 to Metal4 but no Metal5, so only Metal5 is
-    # filled over them.
+    # filled over them. Each pass keeps one grid over the whole die, since squares aligned to each free area
+    # on their own came closer than 0.42 um where two areas met (MxFil.b). Passes on grids shifted by half a
+    # pitch reach the narrow gaps between routes.
+    passes = [(3.0, 3.5, (0.0, 0.0)), (2.0, 2.45, (0.0, 0.0)), (2.0, 2.45, (1.225, 1.225))]
+    passes += [(1.0, 1.45, origin) for origin in ((0.0, 0.0), (0.725, 0.0), (0.0, 0.725), (0.725, 0.725))]
     for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
         keep = drawn(number, in_cells=number != 8).sized(um(0.45))
         if number != 67:
@@ -114,10 +119,10 @@ if globals().get("fill", "1") == "1":
         if number == 8:
             keep += cells.sized(um(0.5))
         free = area - keep
-        for size, pitch in ((3.0, 3.5), (2.0, 2.45), (1.0, 1.45)):
+        for size, pitch, origin in passes:
             filled = pya.Region(top.begin_shapes_rec(layout.layer(number, FILL)))
             square = fill_cell(f"fill_{name}_{size:.0f}", [(number, (0.0, 0.0, size, size))])
-            fill(name, free - filled.sized(um(0.45)), square, size, size, pitch, pitch)
+            fill(name, free - filled.sized(um(0.45)), square, size, size, pitch, pitch, origin)
         filled = pya.Region(top.begin_shapes_rec(layout.layer(number, FILL)))
         log(f"{name}: {filled.area() * layout.dbu ** 2 / 1e6:.3f} mm2 of fill")
 
