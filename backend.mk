@@ -61,7 +61,7 @@ $(DESIGN)/final.png: $(DESIGN)/final.def flow/picture.tcl
 
 # Hand-off views, each timing model in a session with only its corner and mode
 VIEWS := $(DESIGN)/views
-views: $(DESIGN)/final.gds $(DESIGN)/12_eco.odb $(DESIGN)/spare_cells.csv
+views: $(DESIGN)/final.gds $(DESIGN)/12_eco.odb
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow typical fast; do \
@@ -74,5 +74,22 @@ views: $(DESIGN)/final.gds $(DESIGN)/12_eco.odb $(DESIGN)/spare_cells.csv
 	done
 	cp $(DESIGN)/final.gds $(VIEWS)/trch_mux.gds
 	cp $(DESIGN)/12_eco.spef $(VIEWS)/trch_mux.spef
-	cp $(DESIGN)/spare_cells.csv $(VIEWS)/trch_mux_spare_cells.csv
 	ls -l $(VIEWS)
+
+# Sign-off from a clean checkout
+# Every step runs even after one fails, and the target fails if any did. Only a verdict of SIGNOFF PASS
+# passes, since an open item also exits 0. The second run takes the BIST run's activity for the static
+# drop with BIST running.
+SIGNOFF_CONFIG := signoff/trch_mux.toml
+.PHONY: signoff
+signoff: $(DESIGN)/final.gds $(DESIGN)/final.png views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) | tee build/signoff.log; \
+	tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/trch_mux_bist \
+	  -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns || status=1; \
+	for check in scan-sim xprop-sim xprop-sim-rtl layout-checks; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status

@@ -48,4 +48,20 @@ if {$corner eq "slow" && $mode eq "func"} {
   write_verilog $views/trch_mux.v
   write_verilog -include_pwr_gnd $views/trch_mux_pg.v
   puts "views: wrote trch_mux.lef, trch_mux.v and trch_mux_pg.v"
+
+  # Write the spare-cell map from the final placement, since legalization after the spare stage moves some
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set map [open $views/trch_mux_spare_cells.csv w]
+  puts $map "group,cell,master,x_um,y_um"
+  set spares 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+    if {![regexp {^spare_([0-9]+_[0-9]+)_[0-9]+$} [$inst getName] - group]} continue
+    lassign [$inst getLocation] x y
+    puts $map [format "%s,%s,%s,%.2f,%.2f" $group [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr spares
+  }
+  close $map
+  if {!$spares} { error "views: no spare cells in the final layout" }
+  puts "views: wrote trch_mux_spare_cells.csv, $spares spare cells"
 }
