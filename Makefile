@@ -16,7 +16,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export BUILD_DIR := $(DESIGN)
 export THREADS
 
-.PHONY: all synth floorplan scan pdn place stitch dplace lint cases bench equiv early check-floorplan test clean FORCE
+.PHONY: all synth floorplan scan pdn place stitch dplace lint cases bench equiv early check-floorplan scan-sim test clean FORCE
 all: dplace
 
 # Content stamps
@@ -101,6 +101,33 @@ check-floorplan: $(PLACED) $(DESIGN)/3_scan.def
 	PLACED_DEF=$(PLACED) FLOORPLAN_DEF=$(DESIGN)/3_scan.def FLOORPLAN_PNG=$(basename $(PLACED)).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
+# Scan shift through every chain of the routed netlist (tests/scan/README.rst)
+NETLIST ?= $(DESIGN)/final.v
+CHAINS ?= $(DESIGN)/scan_chains.rpt
+SCAN_SIM := $(BUILD)/scan_sim
+scan-sim:
+	@mkdir -p $(SCAN_SIM)
+	python3 tests/scan/gen_scan_tb.py --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_SIM)
+	$(call sim_netlist,$(SCAN_SIM),tb,$(LINT_MODELS) $(NETLIST) tests/scan/scan_shift_tb.sv,$(SCAN_SIM))
+	@grep -q '^SCAN PASS' $(SCAN_SIM)/sim.log
+
+# Unknown outputs after reset, on the routed netlist or the RTL (tests/xprop/README.rst)
+XPROP := $(BUILD)/xprop
+XPROP_RUN = $(XPROP)/$(basename $(notdir $(NETLIST)))
+.PHONY: xprop-sim xprop-sim-rtl
+xprop-sim:
+	@test -s $(NETLIST) || { echo "xprop: no netlist at $(NETLIST)"; exit 1; }
+	@mkdir -p $(XPROP_RUN)
+	cp $(NETLIST) $(XPROP_RUN)/netlist.v.new
+	mv $(XPROP_RUN)/netlist.v.new $(XPROP_RUN)/netlist.v
+	$(call sim_four_state,tests/xprop/sources.f,$(XPROP_RUN)/netlist.v,xprop_tb,$(XPROP_RUN)/sim.log)
+	@grep -q '^XPROP PASS' $(XPROP_RUN)/sim.log || { echo "xprop: no pass line in $(XPROP_RUN)/sim.log"; exit 1; }
+
+xprop-sim-rtl:
+	@mkdir -p $(XPROP)/rtl
+	$(call sim_four_state,tests/xprop/sources.f,$(RTL),xprop_tb,$(XPROP)/rtl/sim.log)
+	@grep -q '^XPROP PASS' $(XPROP)/rtl/sim.log || { echo "xprop: no pass line in $(XPROP)/rtl/sim.log"; exit 1; }
+
 test:
 	bash scripts/test.sh
 
@@ -109,3 +136,34 @@ clean:
 
 FORCE:
 include backend.mk
+
+# Layout checks
+# They read the layout in DESIGN_DIR as it stands and build nothing, so that a check never starts a flow stage.
+DESIGN_DIR ?= $(DESIGN)
+LAYOUT_DEF ?= $(DESIGN_DIR)/final.def
+LAYOUT_SPEF ?= $(DESIGN_DIR)/12_eco.spef
+SCAN_DEF ?= $(DESIGN_DIR)/3_scan.def
+FLOORPLAN_LOG ?= $(DESIGN_DIR)/2_floorplan.log
+SPARE_MAP ?= $(DESIGN_DIR)/views/trch_mux_spare_cells.csv
+CHECKS_DIR ?= $(BUILD)/layout_checks
+
+.PHONY: layout-checks layout-checks-selftest
+layout-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	python3 scripts/check_utilization.py --def $(SCAN_DEF) --log $(FLOORPLAN_LOG) | tee $(CHECKS_DIR)/utilization.log \
+	  || failed=$$((failed + 1)); \
+	python3 scripts/check_spares.py --def $(LAYOUT_DEF) --map $(SPARE_MAP) | tee $(CHECKS_DIR)/spares.log \
+	  || failed=$$((failed + 1)); \
+	python3 scripts/check_decap.py --def $(LAYOUT_DEF) | tee $(CHECKS_DIR)/decap.log || failed=$$((failed + 1)); \
+	for corner in slow fast; do \
+	  CORNER=$$corner LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) $(PNR) -log $(CHECKS_DIR)/clocks_$$corner.log \
+	    scripts/check_clocks.tcl | grep -v -E '^(read |\[INFO|generated-by)' || failed=$$((failed + 1)); \
+	done; \
+	echo "layout checks: $$((5 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Damaged copies of the layout, on each of which a check must fail
+layout-checks-selftest:
+	python3 scripts/layout_checks_selftest.py --def $(LAYOUT_DEF) --spef $(LAYOUT_SPEF) --scan-def $(SCAN_DEF) \
+	  --floorplan-log $(FLOORPLAN_LOG) --map $(SPARE_MAP) --work $(CHECKS_DIR)/selftest --router "$(PNR)"
