@@ -2,7 +2,7 @@ include = "signoff/trch_mux.limits.toml"
 design = "design.json"
 
 [vars]
-power_run = "test=workload"
+power_run = "test=workload,case=workload.hex"
 power_from = "burst_start_ns"
 power_to = "burst_end_ns"
 
