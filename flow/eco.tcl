@@ -10,21 +10,12 @@ set_routing_layers -signal $route_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
 set scenes {func_slow func_fast shift_slow shift_fast}
 
-# Read the sign-off parasitics where a sign-off run left them, else extract
-set signoff_spef [lsort [glob -nocomplain build/signoff/trch_mux/parasitics/*.spef]]
-if {[llength $signoff_spef]} {
-  foreach corner {slow fast} {
-    set file [lsearch -inline -glob $signoff_spef "*${corner}*"]
-    if {$file eq ""} { error "eco: no sign-off parasitics for the $corner corner among $signoff_spef" }
-    foreach mode {func shift} { read_spef -corner ${mode}_$corner $file }
-    puts "eco: $file for the $corner corner"
-  }
-} else {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $build/12_eco_before.spef
-  read_spef $build/12_eco_before.spef
-  puts "eco: no sign-off parasitics, extracted afresh"
-}
+# Extract the routed design
+# The ECO extracts afresh rather than reading a sign-off run's parasitics, so that a clean checkout builds the
+# same layout.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/12_eco_before.spef
+read_spef $build/12_eco_before.spef
 report_corner_slack "before the ECO" $scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/12_eco_before_electrical.rpt
 
@@ -41,8 +32,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance, setup and hold in both modes
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner, which the flow's nominal extraction
+# does not, so capacitance is repaired to 15% inside the limit.
+set eco_cap_margin 15
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $fixed { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
@@ -50,7 +44,7 @@ detailed_placement
 
 # Repair the slew of cells that legalizing moved away from their loads
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $eco_cap_margin
 detailed_placement
 check_placement -verbose
 filler_placement -prefix FILL_ECO_ $fill_cells
