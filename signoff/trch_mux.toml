@@ -2,14 +2,15 @@ include = "signoff/trch_mux.limits.toml"
 design = "design.json"
 
 [vars]
+layout = "build/trch_mux"
 power_run = "test=workload,case=workload.hex"
 power_from = "burst_start_ns"
 power_to = "burst_end_ns"
 
 [files]
 synth = "build/trch_mux/1_synth.v"
-def = "build/trch_mux/final.def"
-gds = "build/trch_mux/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Memories
 [[macro]]
