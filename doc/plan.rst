@@ -580,6 +580,11 @@ TopMetal1, so both strap sets were strengthened: TopMetal1 16 um every
 100 um and Metal5 1.4 um every 22.68 um (six rows) gave 9.2 mV. The run
 record of the power grid gives the details.
 
+Each Metal5 strap lies in the middle of a row, so that it stays clear of the
+via stacks that join the Metal1 rails to TopMetal1. The sign-off measures the
+drop with each rail fed only at its five taps, over the workload's burst, when
+every lane is busy, and again over a BIST run.
+
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
 

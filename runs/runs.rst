@@ -82,6 +82,22 @@ decisions.
      - none reported
      - 0 (router)
      - not reported
+   * - RTL 7e13fb1, grid offset and fill (``grid_fill_signoff.rst``)
+     - ECO, GDS, whole sign-off
+     - +0.676 (sign-off +0.524)
+     - 0
+     - +0.092 (sign-off +0.096)
+     - none reported
+     - 0 (router); sign-off DRC: TopMetal2 density only
+     - 1,522,490 cells
+   * - RTL 7e13fb1, ECO capacitance margin (``grid_fill_signoff.rst``)
+     - ECO, GDS, sign-off slack, electrical, clocks
+     - +0.679 (sign-off +0.528)
+     - 0
+     - +0.092 (sign-off +0.096)
+     - none reported
+     - 0 (router)
+     - not reported
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
