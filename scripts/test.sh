@@ -26,6 +26,7 @@ step stitch make stitch
 step equivalence make equiv
 step early make early PLACED=build/trch_mux/6_stitch.def
 step floorplan make check-floorplan PLACED=build/trch_mux/6_stitch.def
+step xprop-rtl make xprop-sim-rtl
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
