@@ -3,8 +3,8 @@ Grid offset, fill spacing and the whole sign-off
 
 The frozen RTL (7e13fb1) was laid out again from the power grid on with the
 Metal5 strap offset corrected, the GDS was filled twice, and the whole
-sign-off ran on the result with ``--record`` (``signoff run
-signoff/trch_mux.toml -j 8 --record``, 96 minutes). The layout was built by
+sign-off ran on the result (``signoff run signoff/trch_mux.toml -j 8
+--record``, 96 minutes). The layout was built by
 the flow of commit 1b165a1 and streamed and filled by that of commit e42be98.
 Its one failure, a capacitance at the slow corner, was then repaired at the
 ECO stage.
@@ -98,7 +98,9 @@ Own checks
 
 Each of these was seen failing on a damaged copy (tests/scan/README.rst,
 tests/xprop/README.rst and scripts/README.rst say how), and passed on this
-layout:
+layout. After the ECO below, scan-sim, xprop-sim and layout-checks passed
+again on the new layout, with the same figures but a clk skew of 0.229 ns at
+the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +214,51 @@ them. Lines from its report::
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL trch_mux (not signed off): 27 passed; failed: electrical; open: drc, goals; not applicable: frozen, rebuilt, levels, record
 
-The record of this run is runs/signoff.csv. The capacitance failure is
-repaired in the ECO above. The layout that the flow now builds, with that
-repair, passed parasitics, slack, electrical and clocks; its whole sign-off
-was not part of this record.
+The capacitance failure is repaired in the ECO above. The whole sign-off
+then ran again, with ``--record``, on the layout of the flow of commit
+99067bd (``--out build/signoff/trch_mux_b``, 95 minutes). It ended in
+SIGNOFF OPEN, with 28 checks passed and only TopMetal2 density and the
+throughput goal open, both listed in signoff/pending. Its figures are in
+runs/signoff.csv. Lines from its report::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 37 s
+   PASS  placement    3 of 3 items passed, 146 s
+   PASS  crossings    9 of 9 items passed, 180 s
+   PASS  antenna      1 of 1 items passed, 196 s
+   PASS  bench        16 of 16 items passed, 361 s
+   PASS  equiv        6 of 6 items passed, 361 s
+   PASS  coverage     3 of 3 items passed, 422 s
+   PASS  grid         7 of 7 items passed, 510 s
+   PASS  parasitics   3 of 3 items passed, 563 s
+   PASS  electrical   19 of 19 items passed, 696 s
+   PASS  slack        39 of 39 items passed, 775 s
+   PASS  corners      12 of 12 items passed, 782 s
+   PASS  gatesim      24 of 24 items passed, 820 s
+   PASS  constrained  19 of 19 items passed, 884 s
+   PASS  exceptions   3 of 3 items passed, 884 s
+   PASS  clocks       16 of 16 items passed, 884 s
+   PASS  sdc          21 of 21 items passed, 884 s
+   PASS  macros       19 of 19 items passed, 976 s
+   PASS  power        4 of 4 items passed, 1042 s
+   PASS  lvs          13 of 13 items passed, 1493 s
+   PASS  ir           2 of 2 items passed, 1920 s
+   PASS  routing      6 of 6 items passed, 1927 s
+   PASS  rtl          7 of 7 items passed, 1943 s
+   PASS  mutants      2 of 2 items passed, 2452 s
+   OPEN  drc          3 of 4 items passed, 4952 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1439.04, 897.75) in trch_mux [open: TopMetal2 global density 0% again
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_coded_bits_per_cycle: 4.3 (at least 7.2) [open: 4.30 coded bits a cycle over the workload burst against 7.2. The goal assumes four lanes (90%
+   PASS  faults       2 of 2 items passed, 353 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN trch_mux (not signed off): 28 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, record
+
 
 Weaknesses in the report
 ------------------------
