@@ -128,6 +128,19 @@ xprop-sim-rtl:
 	$(call sim_four_state,tests/xprop/sources.f,$(RTL),xprop_tb,$(XPROP)/rtl/sim.log)
 	@grep -q '^XPROP PASS' $(XPROP)/rtl/sim.log || { echo "xprop: no pass line in $(XPROP)/rtl/sim.log"; exit 1; }
 
+# BIST on the routed netlist with a stuck bit in every 512x64 memory (tests/bist_fault)
+BIST_FAULT := $(BUILD)/bist_fault_netlist
+BIST_FAULT_SOURCES ?= tests/bist_fault/netlist.f
+.PHONY: bist-fault-sim
+bist-fault-sim:
+	@test -s $(NETLIST) || { echo "bist-fault-sim: no netlist at $(NETLIST)"; exit 1; }
+	@mkdir -p $(BIST_FAULT)
+	$(call sim_four_state,$(BIST_FAULT_SOURCES),+test=bist +expect_fail=7e00 $(NETLIST),trch_mux_tb,$(BIST_FAULT)/sim.log)
+	@grep -q '^bist: done after about [0-9]* cycles, fail bits 7e00$$' $(BIST_FAULT)/sim.log \
+	  || { echo "bist-fault-sim: BIST_RESULT did not show fail bits 7e00"; exit 1; }
+	@grep -q '^BENCH PASS' $(BIST_FAULT)/sim.log || { echo "bist-fault-sim: no BENCH PASS in $(BIST_FAULT)/sim.log"; exit 1; }
+	@echo "bist-fault-sim: PASS, fail bits 9 to 14 and no others on $(NETLIST)"
+
 test:
 	bash scripts/test.sh
 

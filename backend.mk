@@ -78,17 +78,17 @@ views: $(DESIGN)/final.gds $(DESIGN)/12_eco.odb
 
 # Sign-off from a clean checkout
 # Every step runs even after one fails, and the target fails if any did. Only a verdict of SIGNOFF PASS
-# passes, since an open item also exits 0. The second run takes the BIST run's activity for the static
-# drop with BIST running.
+# passes, since an open item also exits 0. The whole run records its figures in runs/signoff.csv. The second
+# run takes the BIST run's activity for the static drop with BIST running.
 SIGNOFF_CONFIG := signoff/trch_mux.toml
 .PHONY: signoff
 signoff: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) | tee build/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record | tee build/signoff.log; \
 	tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/trch_mux_bist \
 	  -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns || status=1; \
-	for check in scan-sim xprop-sim xprop-sim-rtl layout-checks; do \
+	for check in scan-sim xprop-sim xprop-sim-rtl bist-fault-sim layout-checks; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
 	done; \

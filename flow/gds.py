@@ -61,7 +61,7 @@ if empty:
 
 # Add metal and active fill
 # Fill keeps clear of the drawn shapes by more than the deck's spacing. Activ, GatPoly and Metal1 fill stay out of
-# every cell and its wells, and TopMetal2 is the chip's and stays empty.
+# every cell and its wells. TopMetal2 holds fill only, which the chip may take out where it routes.
 if globals().get("fill", "1") == "1":
     um = lambda value: int(round(value / layout.dbu))
     FILL = 22
@@ -131,6 +131,30 @@ if globals().get("fill", "1") == "1":
     square = fill_cell("fill_TopMetal1", [(126, (0.0, 0.0, 8.0, 8.0))])
     fill("TopMetal1", area - keep, square, 8.0, 8.0, 11.0, 11.0)
     log("TopMetal1 filled")
+
+    # Fill TopMetal2 clear of the die edge and of the supply taps
+    # The chip lands a TopVia2 array and its TopMetal2 tap on each 16 x 20 um supply pin, so a 40 x 40 um area
+    # at each pin stays empty, and the die edge keeps the fill's 3 um spacing to the chip's own TopMetal2.
+    keep = pya.Region()
+    pins = pya.Region(top.shapes(layout.layer(126, 2)))
+    die = top.bbox()
+    for pin in pins.merged().each():
+        centre = pin.bbox().center()
+        if pin.bbox().top >= die.top:
+            keep.insert(pya.Box(centre.x - um(20.0), die.top - um(40.0), centre.x + um(20.0), die.top))
+        else:
+            keep.insert(pya.Box(centre.x - um(20.0), die.bottom, centre.x + um(20.0), die.bottom + um(40.0)))
+    taps = keep.merged().count()
+    log(f"TopMetal2 keeps out of {taps} tap areas")
+    if taps != 10:
+        log("expected ten supply taps")
+        sys.exit(1)
+    free = pya.Region(die.enlarged(-um(3.0), -um(3.0))) - keep
+    square = fill_cell("fill_TopMetal2", [(134, (0.0, 0.0, 8.0, 8.0))])
+    fill("TopMetal2", free, square, 8.0, 8.0, 11.0, 11.0)
+    filled = pya.Region(top.begin_shapes_rec(layout.layer(134, FILL)))
+    density = filled.area() / die.area()
+    log(f"TopMetal2: {filled.area() * layout.dbu ** 2 / 1e6:.3f} mm2 of fill, {100 * density:.1f}% of the die")
 
     # Fill Activ and GatPoly outside the rows, a GatPoly bar beside each Activ square
     keep = cells.sized(um(1.2)) + memories.sized(um(5.0))
