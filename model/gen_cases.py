@@ -7,7 +7,7 @@ import sys
 import trch_model as model
 from trch_model import CONVOLUTIONAL_HALF, CONVOLUTIONAL_THIRD, TURBO, DTX
 
-CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASE_DIRECTORY = os.environ.get("CASE_DIR") or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 END, SEND, WAIT, IDLE, REQ, WORD, FLAGS, START, STOP, RESET = range(10)
 
@@ -655,23 +655,37 @@ def workload():
     script = Script("workload", 6, "peak workload: every lane repeating, full TTI buffers, busy frame buffers")
     for cell in range(4):
         script.cell(cell, 2160, 68 * cell, 0x101 * (cell + 1) & 0x3FF, 0)
-        script.trch(2 * cell, cell, 0, 8, TURBO, 16, cell, 0, 10240)
-        script.trch(2 * cell + 1, cell, 1, 8, CONVOLUTIONAL_THIRD, 16, cell, 320, 6144)
+        for pair in range(2):
+            number = 4 * cell + 2 * pair
+            script.trch(number, cell, 2 * pair, 8, TURBO, 16, cell, 256 * pair, 5120)
+            script.trch(number + 1, cell, 2 * pair + 1, 8, CONVOLUTIONAL_THIRD, 16, cell, 256 * pair + 160, 3072)
     script.flags()
 
-    burst = 0
-    for cell in range(4):
-        burst += script.coded(2 * cell, 8, 336) + script.coded(2 * cell + 1, 4, 400)
+    # turbo and convolutional TTIs alternate, sixteen of them filling the TTI buffers
+    ttis = []
+    for number in range(16):
+        ttis.append((number, 4, 336) if number % 2 == 0 else (number, 2, 400))
+    burst = sum(script.coded(number, count, size) for number, count, size in ttis)
     script.start(burst)
-    # open at most one TTI a lane, and interleave their blocks
-    ttis = [(2 * cell + 1, 4, 400) for cell in range(4)] + [(2 * cell, 8, 336) for cell in range(4)]
-    for first in range(0, len(ttis), model.LANES):
-        rests = [script.tti(number, 0, count, size, send=1)
-                 for number, count, size in ttis[first:first + model.LANES]]
-        for index in range(max(len(rest) for rest in rests)):
-            for rest in rests:
-                if index < len(rest):
-                    script.send(rest[index])
+
+    # keep LANES TTIs open, one block from each in turn, and open the next as one closes
+    waiting = list(ttis)
+    open_ttis = []
+
+    def open_next():
+        while waiting and len(open_ttis) < model.LANES:
+            number, count, size = waiting.pop(0)
+            rest = script.tti(number, 0, count, size, send=1)
+            if rest:
+                open_ttis.append(rest)
+
+    open_next()
+    while open_ttis:
+        for rest in list(open_ttis):
+            script.send(rest.pop(0))
+            if not rest:
+                open_ttis.remove(rest)
+                open_next()
     script.stop()
     script.flags()
 

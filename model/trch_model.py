@@ -2,10 +2,12 @@
 
 import functools
 import math
+import os
 
 DTX = 2
 SYNC_CODE = 0xB
-LANES = 3
+# The environment's LANES models a design built with another lane count
+LANES = int(os.environ.get("LANES", "3"))
 FRAME_SLOTS = 15
 BUFFER_WORDS = 512
 
