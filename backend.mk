@@ -59,7 +59,7 @@ $(DESIGN)/final.png: $(DESIGN)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl
 	@test -s $@
 
-# Hand-off views, each timing model in a session with only its corner and mode
+# Hand-off views, each timing model and parasitics file from a run with only its corner and mode loaded
 VIEWS := $(DESIGN)/views
 views: $(DESIGN)/final.gds $(DESIGN)/12_eco.odb
 	rm -rf $(VIEWS)
@@ -73,8 +73,53 @@ views: $(DESIGN)/final.gds $(DESIGN)/12_eco.odb
 	  VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=1 $(PNR) -log $(VIEWS)/views_$${mode}_sdc.log flow/views.tcl || exit 1; \
 	done
 	cp $(DESIGN)/final.gds $(VIEWS)/trch_mux.gds
-	cp $(DESIGN)/12_eco.spef $(VIEWS)/trch_mux.spef
 	ls -l $(VIEWS)
+
+# IR-drop summary and drop maps of one sign-off run's power and ir checks, into the views
+SIGNOFF_OUT ?= build/signoff/trch_mux
+.PHONY: ir-views
+ir-views:
+	python3 scripts/ir_views.py --signoff $(SIGNOFF_OUT) --def $(DESIGN)/final.def --config $(SIGNOFF_CONFIG) \
+	  --out $(VIEWS)
+
+# Pin, tap and macro tables of the integration guide, from the final DEF
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py --def $(DESIGN)/final.def --out-dir doc
+
+# Clock latency from each clock port to the flip-flops and memories, at the slow and fast corners
+.PHONY: clock-latency
+clock-latency:
+	for corner in slow fast; do \
+	  CORNER=$$corner $(PNR) -log $(VIEWS)/clock_latency_$$corner.log scripts/clock_latency.tcl || exit 1; \
+	done
+
+# Readback of the views in the tools that consume them: abstract and models in the router, the GDS in KLayout
+# against the abstract, and netlist, parasitics and constraints in the open timer against the ECO's own slack
+READBACK := build/views_readback
+MODELS := $(foreach mode,func shift,$(foreach corner,slow typical fast,trch_mux_$(mode)_$(corner)))
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+.PHONY: views-readback
+views-readback:
+	@mkdir -p $(READBACK)
+	@failed=0; \
+	for model in $(MODELS); do \
+	  echo "== $$model"; \
+	  VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) MODEL=$$model LAYOUT_DEF=$(DESIGN)/final.def \
+	    $(PNR) -log $(READBACK)/abstract_$$model.log scripts/readback_abstract.tcl | grep -E '^(readback|Error)' \
+	    || failed=$$((failed + 1)); \
+	done; \
+	echo "== GDS"; \
+	python3 scripts/readback_gds.py --gds $(VIEWS)/trch_mux.gds --lef $(VIEWS)/trch_mux.lef --map $(LAYER_MAP) \
+	  | tee $(READBACK)/gds.log || failed=$$((failed + 1)); \
+	for mode in func shift; do \
+	  echo "== timing $$mode"; \
+	  VIEWS_DIR=$(VIEWS) MODE=$$mode SLACK_REPORT=$(DESIGN)/12_eco_slack_$$mode.rpt \
+	    sta -no_splash -exit -threads $(THREADS) scripts/readback_timing.tcl 2>&1 | tee $(READBACK)/timing_$$mode.log \
+	    && ! grep -q -E '^(Warning|Error)' $(READBACK)/timing_$$mode.log || failed=$$((failed + 1)); \
+	done; \
+	echo "views readback: $$((2 + $(words $(MODELS)) + 1 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Sign-off from a clean checkout
 # Every step runs even after one fails, and the target fails if any did. Only a verdict of SIGNOFF PASS

@@ -9,12 +9,32 @@ set mode $::env(VIEW_MODE)
 read_db $build/12_eco.odb
 read_liberty [set cell_lib_$corner]
 foreach lib [set macro_libs_$corner] { read_liberty $lib }
-read_spef $build/12_eco.spef
 
-# Write the mode's constraints as the timer holds them after the tree, in a session of their own
+# Extract the corner's parasitics with the rules of the ECO's extraction
+# The kit's rules hold one process corner, so the three files carry the same nominal extraction.
+set spef $views/trch_mux_$corner.spef
+if {![file exists $spef]} {
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $spef
+  puts "views: wrote trch_mux_$corner.spef"
+}
+read_spef $spef
+
+# Write the mode's constraints as the timer holds them after the tree, in a run of their own
 if {[info exists ::env(VIEW_SDC)]} {
   read_mode $mode
-  write_sdc -map_hpins $views/trch_mux_$mode.sdc
+  set sdc $views/trch_mux_$mode.sdc
+  write_sdc -map_hpins $sdc
+
+  # Name the scan flops in any library, so that the file serves every corner
+  set text [read [set channel [open $sdc]]][close $channel]
+  set text [regsub -all {get_lib_cells \{[^/\}]+/} $text "get_lib_cells \{*/"]
+  if {[regexp -line {^\s*source\s|/opt/|/work/|/var/|/home/|PDK_ROOT|FLOW_HOME} $text line]} {
+    error "views: trch_mux_$mode.sdc is not standalone: $line"
+  }
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
   puts "views: wrote trch_mux_$mode.sdc"
   exit
 }
