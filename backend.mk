@@ -124,7 +124,8 @@ views-readback:
 # Sign-off from a clean checkout
 # Every step runs even after one fails, and the target fails if any did. Only a verdict of SIGNOFF PASS
 # passes, since an open item also exits 0. The whole run records its figures in runs/signoff.csv. The second
-# run takes the BIST run's activity for the static drop with BIST running.
+# run takes the BIST run's activity for the static drop with BIST running. Both runs' drop maps then join
+# the views, and the views are read back.
 SIGNOFF_CONFIG := signoff/trch_mux.toml
 .PHONY: signoff
 signoff: $(DESIGN)/final.gds $(DESIGN)/final.png views
@@ -133,7 +134,11 @@ signoff: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/trch_mux_bist \
 	  -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns || status=1; \
-	for check in scan-sim xprop-sim xprop-sim-rtl bist-fault-sim layout-checks; do \
+	for run in trch_mux trch_mux_bist; do \
+	  echo "== ir-views $$run"; \
+	  $(MAKE) --no-print-directory ir-views SIGNOFF_OUT=build/signoff/$$run || { echo "== ir-views FAILED"; status=1; }; \
+	done; \
+	for check in clock-latency views-readback scan-sim xprop-sim xprop-sim-rtl bist-fault-sim layout-checks; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
 	done; \
