@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow. Timing is setup and hold at the slow corner
 in func mode with ideal clocks; overflow is that of global placement, with the
 global route after detailed placement in brackets where it was run. Area is the cells and
-memories that the router reports. The records beside this file give the
+memories that the router reports, with their share of the core (utilization). The records beside this file give the
 decisions.
 
 .. list-table::
@@ -17,7 +17,7 @@ decisions.
      - hold (ns)
      - overflow
      - DRC
-     - area (um2)
+     - area (um2), utilization
    * - development netlist, first grid (``pdn_metal5_straps.rst``)
      - power grid
      - not timed
@@ -25,7 +25,7 @@ decisions.
      -
      -
      - not run
-     -
+     - not placed
    * - development netlist, early check (``early_constraints.rst``)
      - detailed placement
      - +0.75
@@ -33,7 +33,7 @@ decisions.
      - not reported
      - 0.100
      - not run
-     - 2,122,393
+     - 2,122,393, core not recorded
    * - four-lane RTL, scan data timed (``scan_data_checks.rst``)
      - detailed placement
      - -9.86
@@ -41,7 +41,7 @@ decisions.
      - not reported
      - 0.099
      - not run
-     - 3,204,534
+     - 3,204,534, core not recorded
    * - four-lane RTL, scan data checks cut (``scan_data_checks.rst``)
      - detailed placement
      - -3.84
@@ -49,7 +49,7 @@ decisions.
      - not reported
      - 0.099
      - not run
-     - 3,205,553
+     - 3,205,553, core not recorded
    * - three-lane RTL ae4b624d (``placement.rst``, ``equivalence.rst``)
      - detailed placement, global route
      - +0.70
@@ -57,7 +57,7 @@ decisions.
      - -0.64
      - 0.100 (4 edges one track over)
      - not run
-     - 2,727,803
+     - 2,727,803, 53.8%
    * - three-lane RTL ae4b624d, first route (``cts_route_first.rst``, ``eco_both_modes.rst``)
      - ECO, GDS
      - +0.392
@@ -65,7 +65,7 @@ decisions.
      - +0.130
      - none reported
      - 0 (router)
-     - not reported
+     - not kept (see below)
    * - RTL 1e90cc2, first full pass (``first_full_pass.rst``)
      - ECO, GDS, whole sign-off
      - +0.618
@@ -73,7 +73,7 @@ decisions.
      - +0.126
      - none reported
      - 0 (router), sign-off DRC cut short
-     - not reported
+     - not kept (see below)
    * - RTL 7e13fb1, spares before the tree (``first_full_pass.rst``)
      - ECO, GDS
      - +0.705
@@ -81,7 +81,7 @@ decisions.
      - +0.089
      - none reported
      - 0 (router)
-     - not reported
+     - 2,817,463, 56% (rebuilt)
    * - RTL 7e13fb1, grid offset and fill (``grid_fill_signoff.rst``)
      - ECO, GDS, whole sign-off
      - +0.676 (sign-off +0.524)
@@ -89,7 +89,7 @@ decisions.
      - +0.092 (sign-off +0.096)
      - none reported
      - 0 (router); sign-off DRC: TopMetal2 density only
-     - 1,522,490 cells
+     - 2,823,420, 56% (rebuilt)
    * - RTL 7e13fb1, ECO capacitance margin (``grid_fill_signoff.rst``)
      - ECO, GDS, sign-off slack, electrical, clocks
      - +0.679 (sign-off +0.528)
@@ -97,11 +97,22 @@ decisions.
      - +0.092 (sign-off +0.096)
      - none reported
      - 0 (router)
-     - not reported
+     - 2,823,500, 56%
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
 and fast corners. The sign-off's own slack check passed on the last two rows.
+
+The area of the routed rows is the router's design area at the ECO stage, over
+the core of 5,066,578 um2. The rows marked rebuilt were built again from the
+flow of their commit (9de8fb9 and e42be98) into a clean build folder, to the
+ECO stage, and their ECO reports gave the same setup and hold as the rows, so
+the rebuilt layouts are taken to be those runs. The first route and the first
+full pass were built by back-end scripts from before the back end was
+committed, and their databases were not kept, so their area can no longer be
+measured. The early rows on the development netlist and the four-lane RTL
+kept their area but not their core, and the flow then sized each core to 53%
+at the floorplan.
 
 The static drop of the grid is in ``pdn_ir_straps.rst`` and the cell counts in
 ``first_synthesis.rst``.
