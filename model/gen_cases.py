@@ -699,7 +699,7 @@ def workload():
 # lanes
 
 def lanes():
-    script = Script("lanes", 7, "four single-block turbo TTIs back to back, each of the first on an idle lane")
+    script = Script("lanes", 7, "four single-block turbo TTIs back to back, each of the first on an idle lane, then TTIs dropped beside open ones")
     script.cell(0, 11595, 0, 0x077, 0)
     for number in range(4):
         script.trch(number, 0, number, 4, TURBO, 16, number, 0, 11584)
@@ -713,7 +713,43 @@ def lanes():
     script.flags()
     script.frames([0], 0, 3, hooks={(0, 0, 1): lambda: script.flags("eg_unbuilt")})
     script.flags("tti_missing")
+    drops(script)
     return script
+
+
+def drops(script):
+    """TTIs dropped while other TrCHs' TTIs are open, on every lane and on TrCH 16."""
+    for number in range(4):
+        script.send(model.trch_write_packet(number, *script.trchs[number].entries(enable=0)))
+        del script.trchs[number]
+    script.cell(1, 600, 400, 0x0F0, 0)
+    for number in range(8, 11):
+        script.trch(number, 1, number - 8, 1, TURBO, 16, number - 8, 0, 9088)
+    for number in range(11, 14):
+        script.trch(number, 1, number - 8, 1, CONVOLUTIONAL_HALF, 16, 3, 20 * (number - 11), 640)
+    script.trch(16, 1, 6, 1, CONVOLUTIONAL_HALF, 16, 3, 60, 320)
+    script.flags()
+
+    # fill every lane with a long turbo block, open a TTI on each of them, then
+    # disable the three coding TrCHs so that each lane drops a TTI
+    for number in range(8, 11):
+        script.tti(number, 0, 1, 3000)
+    rests = [script.tti(number, 0, 2, 100, send=1) for number in range(11, 14)]
+    for number in range(8, 11):
+        script.send(model.trch_write_packet(number, *script.trchs[number].entries(enable=0)))
+        del script.trchs[number]
+    for rest in rests:
+        for packet in rest:
+            script.send(packet)
+    script.idle()
+    script.flags()
+
+    # TrCH 16: a second block lost to a bad header, then the TTI sent again
+    rest = script.tti(16, 0, 2, 50, send=1)
+    script.send([rest[0][0] ^ 1] + rest[0][1:])
+    script.tti(16, 0, 1, 50)
+    script.idle()
+    script.flags("hdr_error", "tti_closed")
 
 
 # reset
