@@ -65,10 +65,12 @@ guide); "case" names a generated script in tests/cases.
      - The block after a 4,224-bit turbo block overwrites its last bits
        while they are still read.
      - medium
-     - A block loads into a half only after the last read of every bit in
-       it. An assertion in the lane checks that the two ports never meet on
-       one address while one writes.
-     - case turbo (5,114-bit block then short blocks), lane assertion
+     - A block loads only into eighths of the memory whose blocks have
+       been read to their last bit. Assertions in the lane check that a new
+       block lies on free eighths (alloc_apart) and that the two ports never
+       meet on one address while one writes (port_apart).
+     - case turbo (5,114-bit block then short blocks), lane unit benches
+       lane_queue and lane_queue_stalls, both lane assertions
    * - R8
      - rst_n alone in mid-packet turns a payload word into a header.
      - medium

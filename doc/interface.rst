@@ -224,7 +224,8 @@ Ingress
 s_axis_tdata is taken when s_axis_tvalid and s_axis_tready are both 1.
 s_axis_tready is 0 during reset and while a memory BIST runs. Otherwise it
 drops only while the lane that holds the current transport block has no
-room, or while a TrCH write waits for a frame build of its cell.
+room, while a TrCH write waits for a frame build of its cell, or on the last
+word of a TTI while its lane holds three TTIs (see `Shared resources`_).
 Ingress never waits for a free lane.
 
 Every packet takes effect, and sets its flags, at most 256 cycles after its
@@ -603,6 +604,20 @@ and some 40 more for each TrCH of the cell, well inside one frame.
 Shared resources
 ----------------
 
+Each lane's code-block memory (512 words of 16 bits) is handed out in eighths
+of 64 words. A code block of K bits takes one eighth for K up to 1,024, a
+quarter up to 2,048, a half up to 4,096 and the whole memory above that. It
+is placed at the lowest free place aligned to its own size, and its eighths
+are free again once the encoder has read its last bit. The memory therefore
+holds at most eight code blocks, of at most three TTIs. Because a place must
+be aligned, a half or a whole block can wait behind smaller blocks while
+some eighths are free.
+
+A lane holds at most three TTIs and takes another only once its oldest has
+been coded. So that a lane that has taken the last block of its TTI can always
+take the next one, the last word of a TTI is held at ingress while its lane
+holds three TTIs.
+
 .. list-table::
    :header-rows: 1
 
@@ -621,9 +636,15 @@ Shared resources
    * - lane writes and a build read on one TTI buffer
      - the build read wins, the lanes take turns in round-robin order
    * - ingress writes and encoder reads on a code-block memory
-     - a block is loaded into a half only after the last read of every bit
-       stored there, so they never meet on one address; the natural-order
-       read wins the shared port and ingress waits
+     - a code block is loaded only into eighths that hold no bit still to
+       be read, so they never meet on one address, and the natural-order
+       read wins the shared port while ingress waits
+   * - a code block and a code-block memory without a free place of its
+       size
+     - the block waits, with ingress, until the blocks ahead of it have
+       been coded and free one
+   * - the last word of a TTI and a lane that holds three TTIs
+     - the word waits until the oldest TTI of the lane has been coded
    * - two slot requests close together
      - the second is ignored and sets eg_overrun
    * - slot requests of different cells on one frame buffer

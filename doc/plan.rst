@@ -230,12 +230,63 @@ shared by all lanes; lane_start, in_valid and abort are per lane.
      output        rm_overflow);    // pulse
 
 A lane is free once it has taken the last block of every TTI that it holds
-and has room for one more TTI descriptor; it holds at most three (one
-being coded, one waiting in the code-block memory, one being loaded). On
-abort the lane drops every trace of that TrCH's TTI wherever it is (loader,
-queued blocks, encoder, rate matcher, packer), writes none of its remaining
-words and gives no tti_done for it. in_valid is never high for an aborted
-TTI after the abort cycle.
+and has room for one more TTI descriptor. It holds at most three
+descriptors, in the order they arrived, and the oldest is the one being
+coded. While three are held the loader keeps back the last word of the
+youngest (hold_last), because a lane that took that word would be reported
+as having taken its last block without room for another descriptor, and
+ingress would refuse the next TTI with no_lane. The word goes in as soon as
+the oldest TTI has been coded.
+
+On abort the lane drops every trace of that TrCH's TTI wherever it is
+(loader, queued blocks, encoder, rate matcher, packer), writes none of its
+remaining words and gives no tti_done for it. in_valid is never high for an
+aborted TTI after the abort cycle.
+
+Code-block memory
+~~~~~~~~~~~~~~~~~
+
+The lane's 512 x 16 code-block memory is handed out in eighths of 64 words
+(1,024 bits). A block takes the smallest power-of-two run of eighths that
+holds K bits, as the table shows, and is placed at the lowest free run that
+is aligned to its own size. A turbo block of up to 5,114 bits therefore
+always fits the empty memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K (bits)
+     - eighths
+     - possible bases
+   * - up to 1,024
+     - 1
+     - 0 to 7
+   * - 1,025 to 2,048
+     - 2
+     - 0, 2, 4, 6
+   * - 2,049 to 4,096
+     - 4
+     - 0, 4
+   * - 4,097 to 5,114
+     - 8
+     - 0
+
+The lane keeps one record for each block in the memory, oldest first: its
+base eighth, the mask of its eighths and its descriptor. Eight records cover
+the case of eight one-eighth blocks. A record is added when the loader starts
+a block and removed when the encoder has read the block's last bit, or when
+its TTI is aborted, after which the younger records move up. The eighths of a
+block are free for a new one only when its record is gone, so a read and a
+write never meet on one address. An assertion in tm_lane (alloc_apart) checks
+that every new block lies on free eighths at an aligned base.
+
+Since bases are aligned, a half or whole block can wait behind smaller ones
+while eighths are free. The encoder's natural-order reader and the turbo
+interleaver look up to eight records ahead for the blocks of the TTI being
+coded. The natural-order reader starts at the base eighth times 64 words.
+The interleaver takes the base as a 3-bit run_base and ORs it into the upper
+three bits of its word address, which is exact because a block's own
+addresses stay below its aligned size.
 
 Front interface (u_ingress and u_tti)
 -------------------------------------
@@ -516,7 +567,10 @@ RTL freeze
 
 The RTL is frozen at commit 7e13fb1. The whole sign-off of the first full
 pass ran on this RTL and called for no RTL change, only flow fixes. A later
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. The
+code-block memory in eighths is such a change. The throughput record
+(runs/throughput.rst) showed the workload missing the specification's goal of
+5.4 coded bits a cycle while a lane held only two code blocks.
 
 Floorplan
 ---------
@@ -546,6 +600,14 @@ corner, run recorded in runs/first_full_pass.rst):
 
 Utilization is the standard-cell area, with each flip-flop counted as its
 scan cell, plus the macro area, over the core area.
+
+This outline is frozen. The floorplan script no longer sizes the core from
+the netlist but builds 469 rows of 5,954 sites (0.48 um) from the core
+origin (10.08, 11.34), prints the utilization, and stops if it is above the
+ceiling of 63% that scripts/README.rst derives. With the code-block memory in
+eighths (see `Code-block memory`_) the cells take 1,440,759 um2 and the
+utilization at the floorplan is 54.11% (the placement run of that change in
+runs/runs.rst).
 
 The lane memories line the west part of the north and south core edges, each
 code-block memory beside its permutation memory, with their pins facing the

@@ -203,3 +203,275 @@ Not checked
 * The four-lane build ran only the workload run. The model does not model
   which lane takes a TTI, nor the lane's descriptor limit.
 * The burst with ingress gaps (``+gaps``) was not measured.
+
+More code blocks a lane
+=======================
+
+Each lane's code-block memory held two code blocks, one in each half, or one
+block over the whole memory above 4,096 bits. Two convolutional blocks of 416
+bits filled it, so a lane that coded one block and held the next stopped
+the ingress stream whenever the next block was its own.
+
+Change
+------
+
+The memory is now handed out in eighths of 64 words. A block takes one
+eighth up to K = 1,024, a quarter up to 2,048, a half up to 4,096 and the
+whole memory above, at the lowest free place aligned to its size. The lane
+keeps up to eight block records (base eighth, mask of eighths, descriptor),
+oldest first. The coder's natural-order reader looks up to eight blocks
+ahead, and the turbo interleaver takes a 3-bit run_base in place of
+run_half. The ports and the three-descriptor limit are unchanged.
+
+The loader also holds back the last word of a TTI while the lane holds three
+TTIs (hold_last). A first build with quarters and no hold failed the workload
+run::
+
+   BENCH FAIL record 864: STATUS flags expected 0000, got 0018 under mask 7fff
+
+That lane had taken the last block of its third TTI, so it was neither idle
+nor free, and the next TTI was refused with no_lane. By the same reasoning the
+RTL with halves can reach that state with single-block TTIs, but no bench run
+has shown it.
+
+Reading the prototype against the plan found one more fault. A block that
+was allocated in the cycle in which its TTI was aborted still got a record,
+which no coder would ever pop, and a later TTI on the same descriptor would
+have taken it as its own first block. The record is no longer appended when
+the loader's TTI is dropped in that cycle. The old RTL had the same fault.
+No bench run had shown it, and no unit case forces that exact cycle.
+
+A new assertion in tm_lane (alloc_apart) checks that every new block lies
+on free eighths at an aligned base.
+
+Results
+-------
+
+Workload run on three lanes, with the monitor of ``tb/run.sh``::
+
+   FIGURE coded_bits_per_cycle 5.50
+   lane 0: busy 9754 cycles (98.9%), coding 9404 (95.3%), ... loader full 4367, table build before coding 105
+   lane 1: busy 9771 cycles (99.1%), coding 9404 (95.3%), ... loader full 1741, table build before coding 0
+   lane 2: busy 9376 cycles (95.1%), coding 8536 (86.5%), ... loader full 76, table build before coding 105
+   ingress: a word waiting 6535 cycles, 626 of them with a lane not coding
+   tail: last word 7302 cycles into the window, every lane idle at 9842, STATUS capture at 9863
+
+Lanes 0 and 1 now code for 95% of the window, close to their limit, since
+each has 9,404 cycles of coding work. Their loader-full cycles are now
+mostly the held last word. A trial copy of the monitor, not committed,
+split them on the prototype. With quarters lane 0 waited 4,890 cycles for
+memory and 395 with its last word held, and with eighths it never waited for
+memory and held its last word for 4,299 cycles.
+
+.. list-table:: Workload run
+   :header-rows: 1
+
+   * - memory
+     - lanes
+     - coded bits a cycle
+     - lane coding (%)
+     - word waiting, with a lane not coding (cycles)
+     - window (cycles)
+   * - halves
+     - 3
+     - 3.78
+     - 65.6, 65.6, 59.5
+     - 11,372, 9,558
+     - 14,336
+   * - quarters (prototype)
+     - 3
+     - 5.00
+     - 86.6, 86.6, 78.6
+     - 7,530, 2,430
+     - 10,856
+   * - eighths
+     - 3
+     - 5.50
+     - 95.3, 95.3, 86.5
+     - 6,535, 626
+     - 9,863
+   * - halves
+     - 4
+     - 4.48
+     - 56.4, 56.4, 45.8, 67.0
+     - 9,149, 7,808
+     - 12,114
+   * - eighths (prototype)
+     - 4
+     - 6.39
+     - 80.5, 80.5, 65.4, 95.6
+     - 3,162, 259
+     - 8,492
+
+On four lanes the window is set by lane 3, which codes 8,120 cycles where
+lane 2 codes 5,552. That is how the sixteen TTIs divide over four lanes, and
+deeper buffering cannot change it.
+
+Synthesis at the slow corner, with ideal clocks:
+
+.. list-table:: Synthesis
+   :header-rows: 1
+
+   * - memory
+     - cells
+     - registers
+     - worst slack, ideal clocks (ns)
+     - slack, layout estimate (ns)
+   * - halves
+     - 79,052
+     - 12,155
+     - -1.154
+     - 0.21
+   * - eighths
+     - 83,005
+     - 12,515
+     - -1.195
+     - 0.25
+
+The worst path is in the turbo interleaver's row offset (rslot to
+s2_offset), as before the change, not in the record or allocation logic.
+The halves rows are those of the RTL before the change, as the prototype's
+record gives them, and the rows marked prototype were not run again. The
+other eighths rows come from the integrated RTL.
+
+Checks
+------
+
+* Every bench run of the design description passed with ``tb/run.sh``
+  (12 of 12). The sign-off bench passed (design 14 of 14 items, bench 16 of
+  16, coverage 3 of 3) and reported ``bench_coded_bits_per_cycle=5.5`` and
+  ``bench_egress_latency_cycles=7``.
+* The mutants check passed (2 of 2 items, 790 s). Its seven survivors are the
+  ones listed in ``mutants.rst`` (14, 18, 21, 97, 104, 110, 112), with the
+  line numbers of tm_lane.sv moved by the change.
+* The lane unit benches passed, 13 of 13, with three new runs. lane_queue
+  and lane_queue_stalls send a TTI of ten convolutional code blocks of 500
+  bits, a turbo half block of 2,516 bits, a small block, a turbo whole block
+  of 5,024 bits and a last TTI. lane_abort_middle aborts a TTI of two code
+  blocks that stands between records of the TTIs before and after it. The
+  bench now checks every cycle that the records' eighths are disjoint and
+  that every loader write falls in its own record, that no record of an
+  aborted TTI is left, that the lane is free within two cycles of the last
+  word of a TTI, and, where the run asks for them, that eight records, a
+  half or whole block waiting with eighths free, a held last word and an
+  abort between live records were seen. The lane benches now build with
+  assertions on.
+
+.. list-table:: Lane unit runs
+   :header-rows: 1
+
+   * - run
+     - most records
+     - placement waits (cycles)
+     - last word held (cycles)
+     - aborts between live records
+   * - lane_queue
+     - 8
+     - 6,527
+     - 916
+     - 0
+   * - lane_queue_stalls
+     - 8
+     - 6,536
+     - 918
+     - 0
+   * - lane_abort_middle (records 5 and 6 of 8)
+     - 8
+     - 0
+     - 2,329
+     - 1
+
+Each new check was seen to fail on a hand-broken copy of the RTL in the build
+folder:
+
+.. list-table:: Broken copies
+   :header-rows: 1
+
+   * - change
+     - run
+     - failure
+   * - allocator blind to eighths 4 to 7
+     - lane_queue
+     - alloc_apart fired, and with the simulator's error limit raised the
+       bench reported ``record 5 takes eighths 00010000, already taken
+       00011111``
+   * - hold_last tied to 0
+     - lane_queue
+     - ``lane not free 915 cycles after the last word of a TTI``
+   * - allocation refused beyond four records
+     - lane_queue
+     - ``at most 4 records, expected 8``
+   * - abort drops only the oldest record
+     - lane_abort_middle
+     - ``record 5 of an aborted TTI left``, and two TTIs never finished
+   * - loader base one eighth off
+     - lane_queue
+     - ``port A write to 74 outside its block``
+   * - run_base bit 2 dropped in tm_tintlv
+     - tintlv
+     - ``K 530 position 0: address -3618, expected 478``
+
+The coverage checks of the bench were also seen to fail on runs that lack
+the case: lane_conv vectors with a placement wait asked for, and lane_abort
+at abort_after 1700 with an abort between live records asked for.
+
+Layout
+------
+
+The outline is now frozen, so the floorplan keeps it and prints the
+utilization::
+
+   floorplan: cells 1440759 um2 (flip-flops as scan cells), macros 1300930 um2
+   floorplan: core 2857.92 x 1772.82 um, die 2878.08 x 1795.50 um, aspect 1.603, utilization 54.11%
+
+Global placement ended at an overflow of 0.0995. Before repair the worst
+setup slack was -0.269 ns on two endpoints (u_tti.din_q), and after repair
++0.586 ns with no negative slack. The worst hold slack was -0.636 ns at the
+parameter table's A_DIN, which is left to the clock tree (design review
+R13), as before. The router gave a design area of 2,786,495 um2 (55%). Both
+equivalence proofs passed (RTL against synthesis with registers free, and
+synthesis against the stitched netlist register by register). The floorplan
+check passed 107 of 107, and the early sign-off passed sdc, constrained and
+exceptions (21, 19 and 3 items).
+
+The utilization and floorplan checks now hold the frozen outline exactly and
+the utilization to a ceiling of 63%, derived in scripts/README.rst.
+``make layout-checks-selftest`` passed 13 of 13 cases, three of them new
+(every other cell copied, the die one site wider, the top row taken out). It
+ran on the floorplan of this run and, for the spare, decap and clock cases,
+on the routed layout of the main checkout, since this run has none. The
+floorplan check has no self-test. It was run by hand on a copy of the
+stitched DEF with the die one site wider and on one without its top row, and
+failed with ``die 2878.56 x 1795.50 um against the frozen 2878.08 x 1795.50
+um`` and ``core 2857.92 x 1769.04 um at (10.08, 11.34) against the frozen
+...``, and on a floorplan with every other cell copied with ``utilization at
+the floorplan 68.36% against a ceiling of 63%``. The floorplan stage, run on
+a copy of the flow with the ceiling set to 50%, stopped with ``floorplan:
+utilization 54.11% is above the ceiling of 50% for the frozen 2857.92 x
+1772.82 um core``.
+
+The runs that made these figures::
+
+   make lint
+   tests/unit/run_lane.sh
+   tb/run.sh +test=workload +case=tests/cases/workload.hex   (and the other eleven runs)
+   TMPDIR=build/tmp signoff run signoff/trch_mux.toml --only lock,design,bench,coverage --out build/signoff_fn -j 3
+   TMPDIR=build/tmp signoff run signoff/trch_mux.toml --only mutants --out build/signoff_mutants -j 3
+   make stitch equiv BUILD=build/flow THREADS=4
+   make check-floorplan BUILD=build/flow THREADS=4
+   signoff run signoff/trch_mux.toml --early build/flow/trch_mux/6_stitch.def --out build/signoff_early
+
+Not checked
+-----------
+
+* The clock tree, routing, the ECO and the whole sign-off were not run, so
+  slack, IR drop, DRC and the spare and decap figures of this RTL are not
+  known. No layout near the new utilization has been routed.
+* The change to the lane was not reviewed as the plan was, from the
+  requirements and the plan alone.
+* The four-lane build and the quarters build ran only on the prototype.
+* No unit case forces an abort in the very cycle of an allocation, the
+  fault fixed above.
+* The sign-off checks size, gatesim, rtl, structure and the four-state
+  simulation were not run on this RTL.
+* The burst with ingress gaps and the power and IR checks were not run.

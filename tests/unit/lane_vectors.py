@@ -176,6 +176,28 @@ LANE_CASES = {
         dict(trch=23, coding=TURBO, crc=8, count=1, size=400, target=1200,
              allocation=1200, buffer=3, base=0),
     ],
+    "queue": [
+        dict(trch=24, coding=CONVOLUTIONAL_HALF, crc=16, count=12, size=400, target=10400,
+             allocation=10400, buffer=0, base=0),
+        dict(trch=25, coding=TURBO, crc=16, count=1, size=2500, target=7600,
+             allocation=7600, buffer=1, base=0),
+        dict(trch=26, coding=CONVOLUTIONAL_HALF, crc=8, count=1, size=200, target=420,
+             allocation=420, buffer=2, base=0),
+        dict(trch=27, coding=TURBO, crc=24, count=1, size=5000, target=15100,
+             allocation=15100, buffer=3, base=0),
+        dict(trch=28, coding=CONVOLUTIONAL_THIRD, crc=12, count=2, size=150, target=1000,
+             allocation=1000, buffer=2, base=100),
+    ],
+    "queue_abort": [
+        dict(trch=17, coding=CONVOLUTIONAL_HALF, crc=16, count=6, size=400, target=5200,
+             allocation=5200, buffer=0, base=0),
+        dict(trch=18, coding=CONVOLUTIONAL_HALF, crc=16, count=2, size=300, target=1300,
+             allocation=1300, buffer=1, base=0, abort=True),
+        dict(trch=19, coding=CONVOLUTIONAL_THIRD, crc=8, count=1, size=200, target=640,
+             allocation=640, buffer=2, base=0),
+        dict(trch=29, coding=TURBO, crc=16, count=1, size=900, target=2800,
+             allocation=2800, buffer=3, base=0),
+    ],
 }
 
 

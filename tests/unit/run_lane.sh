@@ -52,6 +52,9 @@ BENCHES=(
   "lane_abort_wait|tm_lane_tb|tm_lane_tb.sv|+vectors=$BUILD_DIR/lane_abort.hex +seed=16 +grant=70 +abort_after=600"
   "lane_abort_code|tm_lane_tb|tm_lane_tb.sv|+vectors=$BUILD_DIR/lane_abort.hex +seed=17 +grant=70 +abort_after=1700"
   "lane_abort_fill|tm_lane_tb|tm_lane_tb.sv|+vectors=$BUILD_DIR/lane_abort.hex +seed=18 +grant=20 +abort_after=3300"
+  "lane_queue|tm_lane_tb|tm_lane_tb.sv|+vectors=$BUILD_DIR/lane_queue.hex +seed=19 +grant=100 +expect_records=8 +expect_waits=1 +expect_holds=1"
+  "lane_queue_stalls|tm_lane_tb|tm_lane_tb.sv|+vectors=$BUILD_DIR/lane_queue.hex +seed=20 +grant=30 +expect_records=8 +expect_waits=1 +expect_holds=1"
+  "lane_abort_middle|tm_lane_tb|tm_lane_tb.sv|+vectors=$BUILD_DIR/lane_queue_abort.hex +seed=21 +grant=100 +abort_after=300 +expect_middle=1"
 )
 
 selected=("$@")
@@ -73,7 +76,7 @@ for entry in "${BENCHES[@]}"; do
     echo "== $name: using the build of ${built[$obj]}"
   else
     echo "== $name: building"
-    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps \
+    if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps \
         +define+FUNCTIONAL -y "$RTL_DIR" --top-module "$top" \
         -Mdir "$obj" -o "V$top" "tests/unit/$file" "${KIT[@]}" > "$obj/build.log" 2>&1; then
       echo "== $name: FAIL (build, see $obj/build.log)"

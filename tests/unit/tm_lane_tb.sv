@@ -82,6 +82,18 @@ module tm_lane_tb;
   int          t_abort_cycle [MAX_TTI];
   int          overflows = 0;
 
+  // Code-block memory records and the loader, as seen inside the lane
+  int          expect_records = 0;
+  int          expect_waits = 0;
+  int          expect_holds = 0;
+  int          expect_middle = 0;
+  int          most_records = 0;
+  int          placement_waits = 0;
+  int          held_words = 0;
+  int          middle_aborts = 0;
+  int          free_after_last = 0;
+  int          aborted_desc = -1;
+
   int          cycle = 0;
   int          busy_cycles = 0;
   int          busy_before_clear = 0;
@@ -134,6 +146,76 @@ module tm_lane_tb;
 
   always @(negedge clk) begin
     wr_gnt <= wr_req && ($urandom_range(0, 99) < grant);
+  end
+
+  // Check the records of the code-block memory every cycle
+  always @(posedge clk) begin
+    logic [7:0] taken;
+    int         count;
+    int         youngest;
+    taken = 8'h00;
+    count = 0;
+    youngest = -1;
+    for (int r = 0; r < 8; r++) begin
+      if (dut.rec_valid[r]) begin
+        check((taken & dut.rec_used[r]) == 8'h00,
+              $sformatf("record %0d takes eighths %08b, already taken %08b", r, dut.rec_used[r], taken));
+        check(dut.rec_used[r][dut.rec_base[r]], $sformatf("record %0d does not start at its base eighth", r));
+        taken = taken | dut.rec_used[r];
+        count++;
+        youngest = r;
+      end
+    end
+    if (count > most_records)
+      most_records = count;
+
+    // Check that loader writes stay in the eighths of its own record
+    if (youngest >= 0 && dut.ld_busy && !dut.drop_load && int'(dut.rec_desc[youngest]) == int'(dut.ld_idx)
+        && !dut.rec_done[youngest]) begin
+      if (dut.wa_en && !dut.nat_req)
+        check(dut.rec_used[youngest][dut.wa_addr[8:6]], $sformatf("port A write to %0d outside its block", dut.wa_addr));
+      if (dut.wb_en && !dut.ib_valid)
+        check(dut.rec_used[youngest][dut.wb_addr[8:6]], $sformatf("port B write to %0d outside its block", dut.wb_addr));
+    end
+
+    // Count a half or whole block that waits while some eighths are free
+    if (dut.u_loader.more_blocks && !dut.u_loader.blk_active && dut.blk_span >= 2'd2 && !dut.alloc_ok
+        && taken != 8'hFF)
+      placement_waits++;
+
+    // Count cycles with the last word of a TTI held back
+    if (dut.hold_last && in_valid && !in_ready && dut.u_loader.state == 3'd2 && dut.u_loader.last_word
+        && dut.u_loader.tb == dut.u_loader.blocks_q - 6'd1)
+      held_words++;
+
+    // Check that no record of an aborted TTI is left, and note an abort between live records
+    if (aborted_desc >= 0) begin
+      for (int r = 0; r < 8; r++)
+        if (dut.rec_valid[r])
+          check(int'(dut.rec_desc[r]) != aborted_desc, $sformatf("record %0d of an aborted TTI left", r));
+      aborted_desc = -1;
+    end
+    if (abort) begin
+      for (int e = 0; e < 3; e++) begin
+        if (dut.hit[e]) begin
+          int first;
+          int last;
+          first = -1;
+          last = -1;
+          for (int r = 0; r < 8; r++)
+            if (dut.rec_valid[r] && int'(dut.rec_desc[r]) == e) begin
+              if (first < 0)
+                first = r;
+              last = r;
+            end
+          if (first > 0 && last + 1 < count) begin
+            middle_aborts++;
+            $display("  cycle %0d: abort of records %0d to %0d of %0d", cycle, first, last, count);
+          end
+          aborted_desc = e;
+        end
+      end
+    end
   end
 
   // Compare a finished TTI's region with the model
@@ -191,7 +273,10 @@ module tm_lane_tb;
   endfunction
 
   // Ingress side: one descriptor, then its block words
+  bit          last_taken = 1'b0;
+
   task automatic send_tti(input int t);
+    int waited;
     int at;
     int words;
     int count;
@@ -199,8 +284,17 @@ module tm_lane_tb;
     at = t_words_at[t];
     count = field(t_header[t], 10, 6);
     words = (field(t_header[t], 16, 13) + 31) / 32;
-    while (!lane_free)
+    waited = 0;
+    while (!lane_free) begin
       @(negedge clk);
+      waited++;
+    end
+    if (last_taken) begin
+      check(waited <= 2, $sformatf("lane not free %0d cycles after the last word of a TTI", waited));
+      if (waited > free_after_last)
+        free_after_last = waited;
+    end
+    last_taken = 1'b0;
     lane_start = 1'b1;
     tti_trch = 5'(field(t_header[t], 0, 5));
     tti_coding = 2'(field(t_header[t], 5, 2));
@@ -257,6 +351,8 @@ module tm_lane_tb;
         at++;
         if (taken)
           sent[t]++;
+        if (taken && b == count - 1 && w == words - 1)
+          last_taken = 1'b1;
         if (t_aborted[t])
           stop = 1'b1;
       end
@@ -274,6 +370,10 @@ module tm_lane_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("grant=%d", grant));
     void'($value$plusargs("abort_after=%d", abort_after));
+    void'($value$plusargs("expect_records=%d", expect_records));
+    void'($value$plusargs("expect_waits=%d", expect_waits));
+    void'($value$plusargs("expect_holds=%d", expect_holds));
+    void'($value$plusargs("expect_middle=%d", expect_middle));
     void'($urandom(seed));
     $readmemh(path, vec);
     for (int n = 0; n < 2048; n++)
@@ -333,6 +433,19 @@ module tm_lane_tb;
       check(t_done[t] || t_aborted[t], $sformatf("TrCH %0d never finished", field(t_header[t], 0, 5)));
     check(lane_idle && lane_free && !lane_busy, "lane not idle at the end");
     busy_before_clear = busy_cycles;
+
+    // Report the record queue and the loader
+    $display("step: at most %0d records, %0d cycles of placement waits, %0d cycles of last words held",
+             most_records, placement_waits, held_words);
+    $display("step: %0d aborts between live records, lane free at most %0d cycles after a last word",
+             middle_aborts, free_after_last);
+    check(most_records >= expect_records, $sformatf("at most %0d records, expected %0d", most_records, expect_records));
+    check(placement_waits >= expect_waits, $sformatf("%0d cycles of placement waits, expected at least %0d",
+                                                     placement_waits, expect_waits));
+    check(held_words >= expect_holds, $sformatf("%0d cycles of last words held, expected at least %0d",
+                                                held_words, expect_holds));
+    check(middle_aborts >= expect_middle, $sformatf("%0d aborts between live records, expected at least %0d",
+                                                    middle_aborts, expect_middle));
 
     // Overflow pulses once for each TTI the model flags
     total = 0;

@@ -14,7 +14,7 @@ module tm_tintlv_tb;
   wire [12:0] tag_k1;
   reg         run_start = 1'b0;
   reg         run_slot = 1'b0;
-  reg         run_half = 1'b0;
+  reg  [2:0]  run_base = 3'd0;
   reg         flush = 1'b0;
   reg         take = 1'b0;
   wire        run_busy;
@@ -84,7 +84,7 @@ module tm_tintlv_tb;
   always @(posedge clk) begin
     if (run_on && ib_valid) begin
       int address;
-      address = {ib_word, ib_sel} - (run_half ? 4096 : 0);
+      address = {ib_word, ib_sel} - 1024 * int'(run_base);
       queue.push_back(address);
       received++;
     end
@@ -130,7 +130,7 @@ module tm_tintlv_tb;
     check((slot ? tag_k1 : tag_k0) == 13'(size_of[index]), "slot tag is not K");
   endtask
 
-  task automatic run(input int index, input bit slot, input bit half, input int next);
+  task automatic run(input int index, input bit slot, input bit [2:0] base, input int next);
     int cycles;
     run_case = index;
     received = 0;
@@ -140,7 +140,7 @@ module tm_tintlv_tb;
     run_on = 1'b1;
     run_start = 1'b1;
     run_slot = slot;
-    run_half = half;
+    run_base = base;
     @(negedge clk);
     run_start = 1'b0;
     if (next >= 0)
@@ -158,7 +158,7 @@ module tm_tintlv_tb;
     check(received == count_of[index], $sformatf("K %0d: %0d addresses, expected %0d",
                                                  size_of[index], received, count_of[index]));
     run_on = 1'b0;
-    $display("  K %0d in slot %0d, half %0d: %0d addresses in %0d cycles", size_of[index], slot, half,
+    $display("  K %0d in slot %0d, base %0d: %0d addresses in %0d cycles", size_of[index], slot, base,
              received, cycles);
   endtask
 
@@ -194,10 +194,10 @@ module tm_tintlv_tb;
     wait_built(0, 1'b0);
     for (int c = 0; c < cases; c++) begin
       bit slot;
-      bit half;
+      bit [2:0] base;
       slot = c[0];
-      half = (size_of[c] <= 4096) ? c[1] : 1'b0;
-      run(c, slot, half, (c + 1 < cases) ? c + 1 : -1);
+      base = (size_of[c] <= 1024) ? c[3:1] : ((size_of[c] <= 2048) ? {c[2:1], 1'b0} : ((size_of[c] <= 4096) ? {c[1], 2'b00} : 3'd0));
+      run(c, slot, base, (c + 1 < cases) ? c + 1 : -1);
       if (c + 1 < cases)
         wait_built(c + 1, !slot);
     end
@@ -210,7 +210,7 @@ module tm_tintlv_tb;
     run_on = 1'b1;
     run_start = 1'b1;
     run_slot = 1'b1;
-    run_half = 1'b0;
+    run_base = 3'd0;
     @(negedge clk);
     run_start = 1'b0;
     repeat (200) @(negedge clk);
