@@ -30,24 +30,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization, the die at the aspect ratio
+# Keep the outline frozen at RTL freeze
 set row_height 3.78
 set site_width 0.48
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect_ratio
-set b [expr {-(2.0 * $core_margin_x + 2.0 * $aspect_ratio * $core_margin_y)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_rows [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {round($core_target / $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $core_margin_x}]
 set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2 (flip-flops as scan cells), macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f, utilization %.2f%%" \
-  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] [expr {100.0 * $utilization}]]
+
+# Stop when the cells no longer fit the frozen core
+if {$utilization > $utilization_max} {
+  error [format "floorplan: utilization %.2f%% is above the ceiling of %.0f%% for the frozen %.2f x %.2f um core" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_max}] $core_width $core_height]
+}
 
 # Make the rows and tracks
 # The signal tracks follow the cells' pin grid, 0.48 um across and 0.42 um up on every layer, which the

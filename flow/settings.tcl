@@ -44,10 +44,13 @@ set scan_twins {
 }
 
 # Floorplan
-set utilization 0.53
-set aspect_ratio 1.6
+# The outline was frozen at RTL freeze (2,878.08 x 1,795.50 um), so the core is a fixed number of rows and
+# sites, and the cells must fit under the utilization ceiling.
+set core_rows 469
+set core_sites 5954
 set core_margin_x 10.08
 set core_margin_y 11.34
+set utilization_max 0.63
 set macro_halo 20.0
 set macro_gap 20.0
 set channel_min 100.0

@@ -98,6 +98,14 @@ decisions.
      - none reported
      - 0 (router)
      - 2,823,500, 56%
+   * - code-block memory in eighths, frozen outline (``throughput.rst``)
+     - scan stitch, both equivalence proofs
+     - +0.586
+     - 0
+     - -0.636 (memory inputs, before the tree)
+     - 0.0995
+     - not run
+     - 2,786,495, 55% (54.11% at the floorplan)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow

@@ -58,11 +58,22 @@ foreach {- master} [regexp -all -inline -line {^\s*- \S+ (\S+)} $components] {
 }
 if {!$counted} { error "check: no components in $floorplan_def" }
 set floorplan_utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]
-check [expr {abs($floorplan_utilization - 100.0 * $utilization) <= 1.0}] \
-  [format "utilization at the floorplan %.2f%% against %.0f%% (%d cells and macros)" $floorplan_utilization \
-    [expr {100.0 * $utilization}] $counted]
-set aspect [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($aspect - $aspect_ratio) <= 0.01}] [format "die aspect %.3f against %.1f" $aspect $aspect_ratio]
+check [expr {$floorplan_utilization <= 100.0 * $utilization_max}] \
+  [format "utilization at the floorplan %.2f%% against a ceiling of %.0f%% (%d cells and macros)" \
+    $floorplan_utilization [expr {100.0 * $utilization_max}] $counted]
+
+# Check the outline frozen at RTL freeze, in database units
+set frozen_die [list 0 0 [expr {round(2878.08 * $dbu)}] [expr {round(1795.50 * $dbu)}]]
+set frozen_core [list [expr {round(10.08 * $dbu)}] [expr {round(11.34 * $dbu)}] \
+  [expr {round((10.08 + 2857.92) * $dbu)}] [expr {round((11.34 + 1772.82) * $dbu)}]]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+check [expr {$die_box eq $frozen_die}] [format "die %.2f x %.2f um against the frozen 2878.08 x 1795.50 um" \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+check [expr {$core_box eq $frozen_core}] [format "core %.2f x %.2f um at (%.2f, %.2f) against the frozen 2857.92 x 1772.82 um at (10.08, 11.34)" \
+  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] [expr {double([$core xMin]) / $dbu}] \
+  [expr {double([$core yMin]) / $dbu}]]
+check [expr {$core_rows == 469 && $core_sites == 5954}] "settings give $core_rows rows of $core_sites sites, frozen 469 of 5954"
 
 # Check every macro
 set macros {}

@@ -5,9 +5,14 @@ import re
 
 from layout_data import CheckError, finish, flow_settings, kit_lefs, master_of, read_def, read_lefs, run
 
-# The specification's starting utilization, given to a whole percent
-TARGET = 53.0
-TOLERANCE = 0.5
+# Outline frozen at RTL freeze, in um
+DIE = (2878.08, 1795.50)
+CORE_ORIGIN = (10.08, 11.34)
+CORE = (2857.92, 1772.82)
+CORE_ROWS = 469
+
+# Highest utilization at the floorplan, derived in scripts/README.rst
+CEILING = 63.0
 
 
 def main():
@@ -59,11 +64,25 @@ def main():
               for row in design["rows"])
     core_width = (right - left) / units
     core_height = (top - bottom) / units
-    utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
+    row_levels = len({row["y"] + step * row["step_y"] for row in design["rows"] for step in range(row["rows"])})
     print(f"utilization: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width:.2f} x "
-          f"{core_height:.2f} um")
-    check(abs(utilization - TARGET) <= TOLERANCE,
-          f"utilization at the floorplan {utilization:.2f}% against {TARGET:.0f}% +- {TOLERANCE} point")
+          f"{core_height:.2f} um at ({left / units:.2f}, {bottom / units:.2f}) in {row_levels} rows")
+
+    # Hold the frozen outline
+    die = design["die"]
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    check(die[0] == 0 and die[1] == 0 and abs(die_width - DIE[0]) < 0.005 and abs(die_height - DIE[1]) < 0.005,
+          f"die {die_width:.2f} x {die_height:.2f} um against the frozen {DIE[0]:.2f} x {DIE[1]:.2f} um")
+    check(abs(left / units - CORE_ORIGIN[0]) < 0.005 and abs(bottom / units - CORE_ORIGIN[1]) < 0.005
+          and abs(core_width - CORE[0]) < 0.005 and abs(core_height - CORE[1]) < 0.005 and row_levels == CORE_ROWS,
+          f"core {core_width:.2f} x {core_height:.2f} um at ({left / units:.2f}, {bottom / units:.2f}) in "
+          f"{row_levels} rows against the frozen {CORE[0]:.2f} x {CORE[1]:.2f} um at "
+          f"({CORE_ORIGIN[0]:.2f}, {CORE_ORIGIN[1]:.2f}) in {CORE_ROWS} rows")
+
+    # Report the utilization against its ceiling
+    utilization = 100.0 * (cell_area + macro_area) / (CORE[0] * CORE[1])
+    check(utilization <= CEILING, f"utilization at the floorplan {utilization:.2f}% against a ceiling of {CEILING:.0f}%")
 
     # Compare with the figures that the floorplan stage printed
     text = open(arguments.log).read()
@@ -73,14 +92,14 @@ def main():
     if not areas or not sizes:
         raise CheckError(f"{arguments.log} lacks the floorplan stage's area or core line")
     logged_cells, logged_macros = (float(value) for value in areas.groups())
-    logged_width, logged_height, die_width, die_height, logged_utilization = (float(value) for value in sizes.groups())
+    logged_width, logged_height, logged_die_width, logged_die_height, logged_utilization = (
+        float(value) for value in sizes.groups())
     check(abs(logged_cells - cell_area) <= 1.0 and abs(logged_macros - macro_area) <= 1.0,
           f"the stage log gives cells {logged_cells:.0f} um2 and macros {logged_macros:.0f} um2")
     check(abs(logged_width - core_width) <= 0.01 and abs(logged_height - core_height) <= 0.01,
           f"the stage log gives a core of {logged_width:.2f} x {logged_height:.2f} um")
-    die = design["die"]
-    check(abs((die[2] - die[0]) / units - die_width) <= 0.01 and abs((die[3] - die[1]) / units - die_height) <= 0.01,
-          f"the stage log gives a die of {die_width:.2f} x {die_height:.2f} um")
+    check(abs(logged_die_width - die_width) <= 0.01 and abs(logged_die_height - die_height) <= 0.01,
+          f"the stage log gives a die of {logged_die_width:.2f} x {logged_die_height:.2f} um")
     check(abs(logged_utilization - utilization) <= 0.01, f"the stage log gives {logged_utilization:.2f}%")
     return finish(failures, checks)
 

@@ -52,19 +52,43 @@ def main():
             sys.exit(f"selftest: missing {path}")
     cases = []
 
-    # Drop every tenth cell of the floorplan
+    # Copy every other cell of the floorplan
     in_components = [False]
 
-    def thin(number, line):
+    def thick(number, line):
         if line.startswith("COMPONENTS"):
             in_components[0] = True
         elif line.startswith("END COMPONENTS"):
             in_components[0] = False
-        elif in_components[0] and number % 10 == 0 and "RM_IHPSG13" not in line:
+        elif in_components[0] and number % 2 == 0 and "RM_IHPSG13" not in line:
+            match = re.match(r"(\s*- )(\S+)( .*)", line, re.S)
+            if match and match.group(3).rstrip().endswith(";"):
+                return line + f"{match.group(1)}{match.group(2)}_copy{match.group(3)}"
+        return line
+    damaged = copy_lines(arguments.scan_def, os.path.join(work, "thick_floorplan.def"), thick)
+    cases.append(("utilization with every other cell copied", "utilization at the floorplan",
+                  ["python3", f"{SCRIPTS}/check_utilization.py", "--def", damaged, "--log", floorplan_log]))
+
+    # Widen the die by one site
+    def wide_die(number, line):
+        if line.startswith("DIEAREA"):
+            return re.sub(r"\( (\d+) (\d+) \) ;",
+                          lambda match: f"( {int(match.group(1)) + 480} {match.group(2)} ) ;", line)
+        return line
+    damaged = copy_lines(arguments.scan_def, os.path.join(work, "wide_die.def"), wide_die)
+    cases.append(("outline with the die one site wider", "against the frozen 2878.08 x 1795.50 um",
+                  ["python3", f"{SCRIPTS}/check_utilization.py", "--def", damaged, "--log", floorplan_log]))
+
+    # Drop the top row of the core
+    rows = [line for line in open(arguments.scan_def) if line.startswith("ROW ")]
+    top_row = max(int(line.split()[4]) for line in rows) if rows else None
+
+    def low_core(number, line):
+        if line.startswith("ROW ") and int(line.split()[4]) == top_row:
             return None
         return line
-    damaged = copy_lines(arguments.scan_def, os.path.join(work, "thin_floorplan.def"), thin)
-    cases.append(("utilization with a tenth of the cells taken out", "utilization at the floorplan",
+    damaged = copy_lines(arguments.scan_def, os.path.join(work, "low_core.def"), low_core)
+    cases.append(("outline with the top row taken out", "in 469 rows",
                   ["python3", f"{SCRIPTS}/check_utilization.py", "--def", damaged, "--log", floorplan_log]))
 
     # Remove one spare group
