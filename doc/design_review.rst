@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review later
-added cases S1 to S6. Each row gives the failing case, its severity, the
+added cases S1 to S6, and a review of the code-block memory in eighths, from
+the requirements, the plan and the interface specification alone, added S7
+to S12. Each row gives the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see the testbench
 guide); "case" names a generated script in tests/cases.
@@ -177,3 +179,59 @@ guide); "case" names a generated script in tests/cases.
        alone. The static drop with BIST activity is to be checked against
        the same limit.
      - test=bist; the drop with BIST activity is not yet run
+   * - S7
+     - Two turbo blocks of K = 4,682 (three blocks of 3,097 bits with a
+       24-bit CRC) each need the whole memory, and word 48 of the second
+       transport block holds the end of the first code block and the start
+       of the second. If that word waited for the second block's place, the
+       first block would never be complete and ingress would stop.
+     - high
+     - None needed in the RTL: the loader takes the word and keeps the rest
+       until the next block is placed. The specification now says so.
+     - a generated case with exactly these parameters, run by hand with
+       ``tb/run.sh`` on commits 406c546 and 10d9da4 (BENCH PASS on both);
+       not yet one of the bench's scripts
+   * - S8
+     - Back-to-back single-block turbo TTIs of K = 2,000, each sent whole:
+       ingress gives the next TTI to the lowest working lane, which soon
+       holds three TTIs, and the last-word hold then stops the stream while
+       the other lanes run dry. The review's cycle model gave 4.00 coded
+       bits a cycle.
+     - medium
+     - Not fixed. Choosing the working lane that holds the fewest TTIs, and
+       holding the last word only when no lane would be free, gave 5.81 in
+       the same model.
+     - not run on the RTL
+   * - S9
+     - Large turbo blocks (K above 4,096) get no double buffering, and a MAC
+       that sends one TTI at a time reaches about 2.2 coded bits a cycle
+       in the review's model.
+     - medium
+     - The plan now states that the goal of 5.4 holds for the testbench's
+       sustained workload and that the specification sets no figure for
+       other traffic.
+     - not run on the RTL
+   * - S10
+     - The plan still named the RTL of commit 7e13fb1 as frozen and gave its
+       cell counts and the four-lane goal of 7.2.
+     - medium
+     - The plan names the change's commit and gives its cell and flip-flop
+       counts on the same basis as before.
+     - text
+   * - S11
+     - The last word of a TTI waits until the lane's oldest TTI has been
+       coded, but a TTI closed by tti_late is never coded.
+     - low
+     - The hold ends once the lane holds fewer than three TTIs, as the RTL
+       already does, and the specification now says so.
+     - not run with a late TTI while a last word is held
+   * - S12
+     - Nothing said when the encoder may start a block, so a read of a word
+       not yet written did not follow from the allocation rule, and one
+       sentence said a lane takes another TTI only once its oldest is coded,
+       against the rule that a lane holding two takes a third.
+     - low
+     - The specification now says that the encoder starts a block only once
+       its last bit is written (as the RTL's record flag does) and that only
+       a lane holding three TTIs waits.
+     - lane unit runs of the code-block memory in eighths

@@ -613,10 +613,11 @@ holds at most eight code blocks, of at most three TTIs. Because a place must
 be aligned, a half or a whole block can wait behind smaller blocks while
 some eighths are free.
 
-A lane holds at most three TTIs and takes another only once its oldest has
-been coded. So that a lane that has taken the last block of its TTI can always
-take the next one, the last word of a TTI is held at ingress while its lane
-holds three TTIs.
+A lane holds at most three TTIs. A lane that holds three takes another only
+once its oldest has been coded or closed. So that a lane that has taken the
+last block of its TTI can always take the next one, the last word of a TTI is
+held at ingress while its lane holds three TTIs. The encoder starts a block
+only once the block's last bit has been written.
 
 .. list-table::
    :header-rows: 1
@@ -642,9 +643,12 @@ holds three TTIs.
    * - a code block and a code-block memory without a free place of its
        size
      - the block waits, with ingress, until the blocks ahead of it have
-       been coded and free one
+       been coded and free one. A word that ends one block and starts the
+       next is taken, its first part completes the block ahead and the rest
+       waits in the loader, so the block ahead can always be coded
    * - the last word of a TTI and a lane that holds three TTIs
-     - the word waits until the oldest TTI of the lane has been coded
+     - the word waits until the lane holds fewer than three TTIs, because
+       its oldest TTI has been coded or closed
    * - two slot requests close together
      - the second is ignored and sets eg_overrun
    * - slot requests of different cells on one frame buffer

@@ -71,8 +71,12 @@ at three or four after the first synthesis, whichever brings the logic cell
 count nearest the estimate of 31,000. The first synthesis gave about 17,000
 logic cells a lane and 22,000 for the rest, so four lanes give about 91,000
 and three about 74,000. LANES is therefore 3, and the block has 13 macros.
-Peak throughput is 6 coded bits a cycle, below the 7.2 that the throughput
-goal assumes with four lanes (see the sign-off status in the README).
+Peak throughput is 6 coded bits a cycle. The specification's throughput goal
+of 5.4 is 90% of that peak over the sustained workload of the testbench
+(sixteen TTIs, turbo and convolutional, with LANES TTIs open and one
+transport block of each sent in turn), which runs/throughput.rst describes.
+Other traffic can fall well below it, for example large turbo blocks sent one
+TTI at a time, and the specification sets no figure for such traffic.
 
 Memories
 --------
@@ -565,12 +569,15 @@ specification.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7e13fb1. The whole sign-off of the first full
-pass ran on this RTL and called for no RTL change, only flow fixes. A later
+The RTL was frozen at commit 7e13fb1. The whole sign-off of the first full
+pass ran on that RTL and called for no RTL change, only flow fixes. A later
 RTL change needs a reason from a report, a review or a failing test. The
-code-block memory in eighths is such a change. The throughput record
-(runs/throughput.rst) showed the workload missing the specification's goal of
-5.4 coded bits a cycle while a lane held only two code blocks.
+code-block memory in eighths (commit 7fbe8f7) is such a change. The
+throughput record (runs/throughput.rst) showed the workload missing the
+specification's goal of 5.4 coded bits a cycle while a lane held only two
+code blocks. Its synthesis gives 83,005 cells (79,052 at 7e13fb1, both with
+buffers and ties) and 12,515 flip-flops, and it was reviewed as the design
+review's cases S7 to S12 record.
 
 Floorplan
 ---------
