@@ -12,11 +12,11 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-Figures from the layout name the run that made them. The sign-off runs named
-here are the whole sign-off of the layout with the ECO capacitance margin
-(``trch_mux_b``) and a power and IR run of the same configuration with the
-BIST activity (``trch_mux_bist``). Each figure is given once below, and
-will be refreshed from the final build.
+Figures from the layout come from the build of release 1.0 (commit 40da035,
+whose RTL and flow are those of commit 10d9da4), made by ``make signoff``
+from a clean checkout. The sign-off runs named here are its whole sign-off
+(``trch_mux``) and its power and IR run with the BIST activity
+(``trch_mux_bist``). Each figure is given once below.
 
 Outline and pins
 ----------------
@@ -88,8 +88,7 @@ signals and your own supply over the block on TopMetal2. These rules apply:
   signals there. The abstract of this build was searched, and no TopMetal2
   appears in it, neither in a pin nor in an obstruction.
 
-Note that the GDS in the views of this build holds no TopMetal2 shape yet,
-because it was streamed before the GDS step added the TopMetal2 fill.
+The GDS in the views holds the TopMetal2 fill and no other TopMetal2 shape.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -114,45 +113,44 @@ uses at 1.25 times its power.
      - of 1.2 V
      - worst point (um)
      - share of the 2%
-   * - workload burst (test=workload)
-     - trch_mux_b
-     - 67.16
+   * - sustained workload (test=workload)
+     - trch_mux
+     - 82.84
      - VDD
-     - 5.16
-     - 0.430%
-     - 818.9, 823.4
-     - 26.9%
-   * - workload burst (test=workload)
-     - trch_mux_b
-     - 67.16
+     - 6.20
+     - 0.516%
+     - 830.9, 952.6
+     - 32.3%
+   * - sustained workload (test=workload)
+     - trch_mux
+     - 82.84
      - VSS
-     - 4.63
-     - 0.386%
-     - 1410.7, 1213.4
-     - 24.1%
+     - 5.60
+     - 0.467%
+     - 282.6, 1319.5
+     - 29.2%
    * - memory BIST (test=bist)
      - trch_mux_bist
-     - 79.27
+     - 81.61
      - VDD
-     - 5.83
-     - 0.486%
-     - 818.9, 823.4
-     - 30.4%
+     - 5.82
+     - 0.485%
+     - 830.9, 952.6
+     - 30.3%
    * - memory BIST (test=bist)
      - trch_mux_bist
-     - 79.27
+     - 81.61
      - VSS
-     - 5.34
-     - 0.445%
-     - 288.9, 1485.8
-     - 27.8%
+     - 5.32
+     - 0.443%
+     - 282.6, 1319.5
+     - 27.7%
 
-Of the workload's power, 19.93 mW is in the clock network, 1.52 mW in the
-SRAMs and 0.10 mW is leakage. BIST draws more than traffic, with 7.65 mW in
-the SRAMs. The worst VDD point lies in the lane logic west of the 512x64
-column, midway between the north and south taps. Note that ``trch_mux_bist``
-read the layout before the ECO that ``trch_mux_b`` signed off, so its figures
-are from a layout with slightly fewer repair buffers.
+Of the workload's power, 23.61 mW is in the clock network, 2.49 mW in the
+SRAMs and 0.10 mW is leakage. BIST draws about as much as the workload, with
+7.65 mW in the SRAMs. The worst VDD point lies in the lane logic west of the
+512x64 column, midway between the north and south taps, and the worst VSS
+point in lane 0 near the west edge.
 
 ``make ir-views SIGNOFF_OUT=build/signoff/RUN`` writes, for one sign-off
 run, ``trch_mux_ir_ACTIVITY.csv`` with the worst drop of each rail and
@@ -169,8 +167,8 @@ their own tree inside the block. The two clocks are asynchronous and cross
 only through synchronizers. Your tree must balance against the latency from
 the clock pin to the block's registers given below. For the memories' input
 hold, each SRAM's clock arrives before the mean clock of the registers that
-exchange data with it, by 0.49 to 0.65 ns at the slow corner and 0.20 to
-0.25 ns at the fast corner (``make layout-checks`` on this layout).
+exchange data with it, by 0.48 to 0.62 ns at the slow corner and 0.20 to
+0.27 ns at the fast corner (``make layout-checks`` on this layout).
 
 .. list-table:: Clock latency from the clock pin, func mode, propagated
    :header-rows: 1
@@ -184,32 +182,32 @@ exchange data with it, by 0.49 to 0.65 ns at the slow corner and 0.20 to
      - fast max (ns)
    * - clk
      - flip-flops, the 252 spare flip-flops among them
-     - 12,298
-     - 1.756
-     - 2.204
-     - 0.780
-     - 0.987
+     - 12,658
+     - 1.781
+     - 2.239
+     - 0.784
+     - 0.984
    * - clk
      - SRAM clock pins (A_CLK, B_CLK)
      - 16
-     - 1.308
-     - 1.656
-     - 0.596
-     - 0.751
+     - 1.383
+     - 1.738
+     - 0.607
+     - 0.775
    * - jtag_tck (rising edge)
      - flip-flops
      - 107
-     - 0.667
-     - 0.786
-     - 0.294
-     - 0.342
+     - 0.616
+     - 0.711
+     - 0.270
+     - 0.313
    * - jtag_tck (falling edge)
      - u_tap.tdo_q, u_tap.tdo_en_q
      - 2
-     - 0.684
-     - 0.773
-     - 0.302
-     - 0.344
+     - 0.633
+     - 0.718
+     - 0.274
+     - 0.314
 
 Min is the earliest arrival and max the latest, with the 5% OCV derates and
 the extracted parasitics of the final layout. ``make clock-latency`` measures
@@ -316,11 +314,11 @@ inputs and read scan_out while the clocks are low.
    * - 0 to 5
      - [0] to [5]
      - clk
-     - 1,506 each
+     - 1,551 each
    * - 6, 7
      - [6], [7]
      - clk
-     - 1,505 each
+     - 1,550 each
    * - 8
      - [8]
      - jtag_tck
@@ -419,9 +417,9 @@ reset held inactive. A metal-only ECO disconnects the inputs of the spare
 cells that it uses from their tie cells, connects them to the changed logic,
 and reroutes only the changed nets, so the base layers stay as they are.
 
-``make layout-checks`` on this layout reports the spare cells at 1.53% of the
-logic instances, the farthest logic cell 141.5 um from a group, and decap in
-70.1% of the row area that logic leaves free.
+``make layout-checks`` on this layout reports the spare cells at 1.48% of the
+logic instances, the farthest logic cell 142.0 um from a group, and decap in
+70.2% of the row area that logic leaves free.
 
 Hand-off views
 --------------
@@ -495,8 +493,11 @@ fails on a mismatch or on anything that it cannot read:
   and a covering pin shape on its layer, inside its rectangle.
 - The open timer reads the netlist, the three SPEF files and each
   standalone SDC, with every query matching. Every endpoint is constrained,
-  and the worst setup and hold in each mode at both corners match the flow's
-  own report of the ECO stage within 2 ps.
+  and the worst setup and hold in each mode at both corners must match the
+  flow's own report of the ECO stage within 2 ps. In this build seven of the
+  eight figures match, and func setup at the fast corner reads 2.905 ns
+  against the flow's 2.916 ns. That 11.5 ps difference fails the readback,
+  and its cause has not been found yet.
 
 .. list-table:: Slack of the views in the open timer (ns)
    :header-rows: 1
@@ -507,15 +508,15 @@ fails on a mismatch or on anything that it cannot read:
      - fast setup
      - fast hold
    * - func
-     - 0.679
-     - 0.236
-     - 2.995
-     - 0.092
+     - 0.739
+     - 0.228
+     - 2.905 (flow 2.916)
+     - 0.078
    * - shift
-     - 1.859
-     - 0.325
-     - 3.423
-     - 0.110
+     - 1.953
+     - 0.334
+     - 3.410
+     - 0.106
 
 These checks do not cover the following, which remain with the chip:
 

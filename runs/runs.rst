@@ -106,10 +106,18 @@ decisions.
      - 0.0995
      - not run
      - 2,786,495, 55% (54.11% at the floorplan)
+   * - code-block memory in eighths, release 1.0 build 10d9da4 (``closure_signoff.rst``, ``release_1_0.rst``)
+     - ECO, GDS, whole sign-off
+     - +0.738 (sign-off +0.583)
+     - 0
+     - +0.078 (sign-off +0.085)
+     - none reported
+     - 0 (router); sign-off DRC passed with fill
+     - 2,877,621, 57%
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
-and fast corners. The sign-off's own slack check passed on the last two rows.
+and fast corners. The sign-off's own slack check passed on every row that it ran on.
 
 The area of the routed rows is the router's design area at the ECO stage, over
 the core of 5,066,578 um2. The rows marked rebuilt were built again from the
