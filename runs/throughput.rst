@@ -475,3 +475,15 @@ Not checked
 * The sign-off checks size, gatesim, rtl, structure and the four-state
   simulation were not run on this RTL.
 * The burst with ingress gaps and the power and IR checks were not run.
+
+Later runs
+----------
+
+The items above were then run on commit 10d9da4 by ``make signoff`` from a
+clean checkout (``closure_signoff.rst``, ``release_1_0.rst``): the layout
+routed with no violation, setup +0.583 ns and hold +0.085 ns at sign-off, the
+drop 0.52% at 82.84 mW, the sign-off's goals check read 5.5 against 5.4, and
+size, gatesim and structure passed. The rtl check failed on the new record
+arrays, whose names synthesis and the check's reader do not share. The change
+was reviewed from the requirements, the plan and the interface specification
+(design review S7 to S12). The four-lane and gaps runs were not repeated.
