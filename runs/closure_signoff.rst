@@ -138,23 +138,3 @@ item stands in signoff/pending.
 The power rose because the lanes now code for most of a shorter window. The
 project's own checks and the drop with BIST running are in
 ``release_1_0.rst``.
-
-Record arrays as packed vectors
--------------------------------
-
-After release 1.0 the three record arrays of tm_lane.sv were declared as
-packed vectors (rec_base [23:0], rec_used [63:0], rec_desc [15:0]) and read
-and written through part-selects, with no change of function. Synthesis and
-the check's RTL reader now name their flip-flops alike. ``make lint``, the 13
-lane unit runs and the 12 bench runs passed (workload 5.50), and the flow of
-this commit built a new layout to the ECO stage at eight threads (setup
-+0.590 ns and hold +0.095 ns by the flow's report). The rtl check alone on it
-(``signoff run ... --only rtl``, 16 minutes) passed::
-
-   registers pass 12471 of 12495 registers' next states proved equal to the RTL
-   random pass 0 differences from the RTL in 64 random runs of 20000 cycles
-   note: not a full proof: 24 of 40358 compare points rest on 20000 random cycles (g_lane[0].u_lane.cd_active, g_lane[0].u_lane.u_loader.crc_reg[0], ...
-
-The pending row on the rtl check was removed with this change. The whole
-sign-off, the GDS, the views and the project's own checks have not run on
-this RTL, so release 1.0 stays the build of commit 10d9da4.
