@@ -138,3 +138,22 @@ item stands in signoff/pending.
 The power rose because the lanes now code for most of a shorter window. The
 project's own checks and the drop with BIST running are in
 ``release_1_0.rst``.
+
+Record arrays as packed vectors, taken back
+-------------------------------------------
+
+After release 1.0 the three record arrays were declared as packed vectors
+(rec_base [23:0], rec_used [63:0], rec_desc [15:0]) and written through
+part-selects at the computed index of the compaction loop. Lint, the 13 lane
+unit runs and the 12 bench runs in Verilator passed (workload 5.50), and the
+rtl check alone passed on a layout of that RTL (12,471 of 12,495 registers
+proved, 24 points on random cycles). CI then failed in the mutants check,
+whose simulation of the RTL as it reads it hangs with no mutant planted::
+
+   error run: with no mutant on, run test=conv,case=conv.hex,gaps=1 of trch_mux_tb does not pass on the RTL as Yosys reads it: BENCH FAIL record 206: lanes still busy after 3000 STATUS reads
+
+Verilator and that reader therefore disagree on the part-select writes, so
+the change was taken back and the rtl check's item stays open. The arrays
+need a form that every reader takes alike, for example one register per
+entry with the compaction written as a multiplexer per entry. It was not
+tried.
