@@ -158,10 +158,11 @@ module tm_lane_tb;
     youngest = -1;
     for (int r = 0; r < 8; r++) begin
       if (dut.rec_valid[r]) begin
-        check((taken & dut.rec_used[r]) == 8'h00,
-              $sformatf("record %0d takes eighths %08b, already taken %08b", r, dut.rec_used[r], taken));
-        check(dut.rec_used[r][dut.rec_base[r]], $sformatf("record %0d does not start at its base eighth", r));
-        taken = taken | dut.rec_used[r];
+        check((taken & dut.rec_used[8 * r +: 8]) == 8'h00,
+              $sformatf("record %0d takes eighths %08b, already taken %08b", r, dut.rec_used[8 * r +: 8], taken));
+        check(dut.rec_used[8 * r + int'(dut.rec_base[3 * r +: 3])],
+              $sformatf("record %0d does not start at its base eighth", r));
+        taken = taken | dut.rec_used[8 * r +: 8];
         count++;
         youngest = r;
       end
@@ -170,12 +171,14 @@ module tm_lane_tb;
       most_records = count;
 
     // Check that loader writes stay in the eighths of its own record
-    if (youngest >= 0 && dut.ld_busy && !dut.drop_load && int'(dut.rec_desc[youngest]) == int'(dut.ld_idx)
-        && !dut.rec_done[youngest]) begin
+    if (youngest >= 0 && dut.ld_busy && !dut.drop_load
+        && int'(dut.rec_desc[2 * youngest +: 2]) == int'(dut.ld_idx) && !dut.rec_done[youngest]) begin
       if (dut.wa_en && !dut.nat_req)
-        check(dut.rec_used[youngest][dut.wa_addr[8:6]], $sformatf("port A write to %0d outside its block", dut.wa_addr));
+        check(dut.rec_used[8 * youngest + int'(dut.wa_addr[8:6])],
+              $sformatf("port A write to %0d outside its block", dut.wa_addr));
       if (dut.wb_en && !dut.ib_valid)
-        check(dut.rec_used[youngest][dut.wb_addr[8:6]], $sformatf("port B write to %0d outside its block", dut.wb_addr));
+        check(dut.rec_used[8 * youngest + int'(dut.wb_addr[8:6])],
+              $sformatf("port B write to %0d outside its block", dut.wb_addr));
     end
 
     // Count a half or whole block that waits while some eighths are free
@@ -192,7 +195,7 @@ module tm_lane_tb;
     if (aborted_desc >= 0) begin
       for (int r = 0; r < 8; r++)
         if (dut.rec_valid[r])
-          check(int'(dut.rec_desc[r]) != aborted_desc, $sformatf("record %0d of an aborted TTI left", r));
+          check(int'(dut.rec_desc[2 * r +: 2]) != aborted_desc, $sformatf("record %0d of an aborted TTI left", r));
       aborted_desc = -1;
     end
     if (abort) begin
@@ -203,7 +206,7 @@ module tm_lane_tb;
           first = -1;
           last = -1;
           for (int r = 0; r < 8; r++)
-            if (dut.rec_valid[r] && int'(dut.rec_desc[r]) == e) begin
+            if (dut.rec_valid[r] && int'(dut.rec_desc[2 * r +: 2]) == e) begin
               if (first < 0)
                 first = r;
               last = r;
