@@ -17,8 +17,11 @@ check_macros
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Repair slew, capacitance and fan-out, then setup
+# Unbounded, the repair of a net that runs from one lane to the TTI buffers' write ports (127 loads over 850 um)
+# grew a daisy chain of 65 buffers, 5.5 ns at the slow corner, which setup repair judged out of reach and left at
+# -1.8 ns. With wires cut at 400 um the repair builds shorter stages and setup repair closes the placement.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $place_max_wire
 repair_timing -setup -setup_margin 0.0
 
 # Report

@@ -81,7 +81,9 @@ set macro_strap_pitch 16.0
 set tap_length 20.0
 
 # Placement
+# The longest wire that the placement's design repair leaves without a buffer, in um (flow/place.tcl says why)
 set place_density 0.62
+set place_max_wire 400.0
 
 # Scan
 set clk_chains 8
