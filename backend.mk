@@ -59,7 +59,8 @@ $(DESIGN)/final.png: $(DESIGN)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl
 	@test -s $@
 
-# Hand-off views, each timing model and parasitics file from a run with only its corner and mode loaded
+# Hand-off views, each timing model and parasitics file from a run with only its corner and mode loaded, and
+# each mode's standalone constraints from a run with the slow and fast corners, as the flow's timing has them
 VIEWS := $(DESIGN)/views
 views: $(DESIGN)/final.gds $(DESIGN)/12_eco.odb
 	rm -rf $(VIEWS)

@@ -6,9 +6,16 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 
 # Read the final layout with this one corner and mode alone
+# The standalone constraints are the exception: their port budgets name the register whose clock arrival is
+# nearest the mean at every corner loaded, so they are written with the two corners that the flow's own timing
+# loads, and name the same register as the flow's slack reports.
 read_db $build/12_eco.odb
-read_liberty [set cell_lib_$corner]
-foreach lib [set macro_libs_$corner] { read_liberty $lib }
+if {[info exists ::env(VIEW_SDC)]} {
+  read_corners {slow fast}
+} else {
+  read_liberty [set cell_lib_$corner]
+  foreach lib [set macro_libs_$corner] { read_liberty $lib }
+}
 
 # Extract the corner's parasitics with the rules of the ECO's extraction
 # The kit's rules hold one process corner, so the three files carry the same nominal extraction.
