@@ -699,7 +699,7 @@ def workload():
 # lanes
 
 def lanes():
-    script = Script("lanes", 7, "four single-block turbo TTIs back to back, each of the first on an idle lane, then TTIs dropped beside open ones")
+    script = Script("lanes", 7, "four single-block turbo TTIs back to back, each of the first on an idle lane, then TTIs dropped beside open ones and between two on one lane")
     script.cell(0, 11595, 0, 0x077, 0)
     for number in range(4):
         script.trch(number, 0, number, 4, TURBO, 16, number, 0, 11584)
@@ -714,6 +714,7 @@ def lanes():
     script.frames([0], 0, 3, hooks={(0, 0, 1): lambda: script.flags("eg_unbuilt")})
     script.flags("tti_missing")
     drops(script)
+    compaction(script)
     return script
 
 
@@ -750,6 +751,39 @@ def drops(script):
     script.tti(16, 0, 1, 50)
     script.idle()
     script.flags("hdr_error", "tti_closed")
+
+
+def compaction(script):
+    """A TTI dropped between two others on lane 0, so that its records close up
+    over three entries, and the blocks behind it must land in the eighths that it
+    freed and not on a block that still waits to be coded."""
+    # lane 0 takes a long turbo block (eighths 0 to 3), lanes 1 and 2 one each,
+    # then lane 0, the lowest free lane, a TTI of three code blocks (eighths 4 to
+    # 6, records 1 to 3) and the first of four one-block transport blocks
+    # (eighth 7, record 4). Dropping the middle TTI moves record 4 to entry 1.
+    script.trch(20, 0, 0, 4, TURBO, 16, 0, 0, 11584)
+    script.trch(21, 0, 1, 4, TURBO, 16, 1, 0, 11584)
+    script.trch(22, 0, 2, 4, TURBO, 16, 2, 0, 11584)
+    script.trch(23, 0, 3, 2, CONVOLUTIONAL_HALF, 16, 3, 100, 2600)
+    script.trch(24, 0, 4, 2, CONVOLUTIONAL_HALF, 16, 3, 200, 3400)
+    script.flags()
+    for number in range(20, 23):
+        script.tti(number, 8, 1, 3000)
+    script.tti(23, 8, 2, 600)
+    script.wait(300)
+    rest = script.tti(24, 8, 4, 400, send=1)
+    script.wait(200)
+    script.send(model.trch_write_packet(23, *script.trchs[23].entries(enable=0)))
+    del script.trchs[23]
+    for packet in rest:
+        script.send(packet)
+    script.idle()
+    script.flags()
+
+    # the three blocks behind the dropped TTI fill eighths 4 to 6, and every
+    # coded bit of the last TTI reaches the frames
+    script.frames([0], 8, 11, hooks={(0, 8, 1): lambda: script.flags("eg_unbuilt")})
+    script.flags("tti_missing")
 
 
 # reset
