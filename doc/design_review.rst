@@ -188,9 +188,9 @@ guide); "case" names a generated script in tests/cases.
      - high
      - None needed in the RTL: the loader takes the word and keeps the rest
        until the next block is placed. The specification now says so.
-     - a generated case with exactly these parameters, run by hand with
-       ``tb/run.sh`` on commits 406c546 and 10d9da4 (BENCH PASS on both);
-       not yet one of the bench's scripts
+     - case review_s7 of ``make review-traffic`` (tests/review), at the
+       largest frame (U = 16,380): BENCH PASS. Not one of the sign-off's
+       bench runs
    * - S8
      - Back-to-back single-block turbo TTIs of K = 2,000, each sent whole:
        ingress gives the next TTI to the lowest working lane, which soon
@@ -201,7 +201,9 @@ guide); "case" names a generated script in tests/cases.
      - Not fixed. Choosing the working lane that holds the fewest TTIs, and
        holding the last word only when no lane would be free, gave 5.81 in
        the same model.
-     - not run on the RTL
+     - case review_s8 of ``make review-traffic``: 3.90 coded bits a cycle
+       on the RTL, lane 0 busy 98.9% of the window and lanes 1 and 2 50.9%
+       (runs/review_traffic.rst)
    * - S9
      - Large turbo blocks (K above 4,096) get no double buffering, and a MAC
        that sends one TTI at a time reaches about 2.2 coded bits a cycle
@@ -210,7 +212,8 @@ guide); "case" names a generated script in tests/cases.
      - The plan now states that the goal of 5.4 holds for the testbench's
        sustained workload and that the specification sets no figure for
        other traffic.
-     - not run on the RTL
+     - case review_s9 of ``make review-traffic``: 3.87 coded bits a cycle
+       on the RTL (runs/review_traffic.rst)
    * - S10
      - The plan still named the RTL of commit 7e13fb1 as frozen and gave its
        cell counts and the four-lane goal of 7.2.

@@ -27,6 +27,7 @@ step equivalence make equiv
 step early make early PLACED=build/trch_mux/6_stitch.def
 step floorplan make check-floorplan PLACED=build/trch_mux/6_stitch.def
 step xprop-rtl make xprop-sim-rtl
+step review-traffic make review-traffic
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
