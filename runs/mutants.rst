@@ -210,3 +210,50 @@ What was not done
   (``build/four_state/lanes.log``, BENCH PASS, 80,672 clk cycles). The
   testbench source did not change, and the other runs were not repeated
   there.
+
+After the record queue's new form
+---------------------------------
+
+The record queue of each lane is now written with constant indices (commit
+bc5f67c). The draw comes from each expression's text, so the mutants in
+tm_lane.sv were drawn anew, and the numbers below are those of the new draw.
+``signoff run signoff/trch_mux.toml --only mutants,coverage`` on that commit
+(712 s with the lanes script below, 373 s before it) gave:
+
+.. code-block:: text
+
+   all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control pass 85 % (at least 70), 17 of 20 caught (2 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test or reason
+   * - 107, ``tm_lane.sv`` line 439, ``kept == d`` stuck at 0 for record 4
+       moving to entry 1 of lane 0
+     - killed by a new part of the lanes script (``compaction`` in
+       ``model/gen_cases.py``): lane 0 holds a long turbo block in eighths 0
+       to 3, a three-block TTI in eighths 4 to 6 and the first block of a
+       third TTI in eighth 7; the middle TTI is dropped, and the third TTI's
+       next blocks must land in eighths 4 to 6. With the mutant entry 1 keeps
+       the dropped block's eighth, the fourth block overwrites the waiting
+       one, and the frames of CFN 8 to 11 differ from the model:
+       ``BENCH FAIL record 4533: expected ... data 000071c0, got ... data
+       0000149c``, with the sign-off's compiled mutant bench
+       (``+signoff_mutant=107``); with no mutant on the run passes
+   * - 4, ``tm_lane.sv`` line 466, lane 2's rec_done without reset
+     - equivalent by reasoning, not proved. rec_done of an entry is read only
+       together with its rec_valid bit (head_block and rec_ready), and feeds
+       the next state only of kept records, which are valid. An entry becomes
+       valid only by the append, which writes its done bit to 0, or by taking
+       a kept record's done bit. rec_valid is reset, so no reset value of
+       rec_done reaches any output
+   * - 14, 18, 21, 97, 104
+     - the same mutants as above (STATUS clear mask, permutation memory
+       compare bit 4, scan_out gate, lane 2's quiet flag, lookahead table
+       match); the reasons above stand
+   * - 111, ``tm_mux.sv`` line 544, rd_req_q not cleared by cfg_clear
+     - the former 110; the reason above stands
+
+No bench run was written for 4, 14, 18, 21, 97, 104 and 111.
