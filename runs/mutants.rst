@@ -218,7 +218,9 @@ The record queue of each lane is now written with constant indices (commit
 bc5f67c). The draw comes from each expression's text, so the mutants in
 tm_lane.sv were drawn anew, and the numbers below are those of the new draw.
 ``signoff run signoff/trch_mux.toml --only mutants,coverage`` on that commit
-(712 s with the lanes script below, 373 s before it) gave:
+(373 s) caught 26 of 30 and 16 of 20. With the lanes script below and the
+bench's egress window fix (the tests of commit f2f594c, run with ``--only
+lock,design,bench,coverage,mutants``, 712 s for the mutants) it gave:
 
 .. code-block:: text
 
