@@ -8,18 +8,24 @@ set parasitics $::env(PARASITICS)
 read_db $build/$stage.odb
 read_corners {slow fast}
 set ::clock_tree_built 1
-read_constraints constraints/trch_mux_$mode.sdc
-set_propagated_clock [all_clocks]
 source $wire_rc
 
-# Estimate or read the parasitics of the stage
+# Read extracted parasitics ahead of the constraints
+# The port budgets refer to the register whose clock arrival is nearest the mean, which the constraints choose
+# when they are read. Read before the parasitics, they chose another register than the hand-off SDC, and func
+# setup at the fast corner read 50 ps apart from the views.
+if {$parasitics eq "extracted"} { read_spef $build/$stage.spef }
+read_constraints constraints/trch_mux_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Estimate the parasitics of an unrouted stage
 switch $parasitics {
   placement { estimate_parasitics -placement }
   global {
     global_route -allow_congestion
     estimate_parasitics -global_routing
   }
-  extracted { read_spef $build/$stage.spef }
+  extracted {}
   default { error "unknown parasitics $parasitics" }
 }
 
