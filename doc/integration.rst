@@ -12,10 +12,9 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-Figures from the layout come from the build of release 1.0 (commit 40da035,
-whose RTL and flow are those of commit 10d9da4), made by ``make signoff``
-from a clean checkout. The sign-off runs named here are its whole sign-off
-(``trch_mux``) and its power and IR run with the BIST activity
+Figures from the layout come from the build of commit 4b6556c, made by
+``make signoff`` from a clean checkout. The sign-off runs named here are its
+whole sign-off (``trch_mux``) and its power and IR run with the BIST activity
 (``trch_mux_bist``). Each figure is given once below.
 
 Outline and pins
@@ -115,42 +114,42 @@ uses at 1.25 times its power.
      - share of the 2%
    * - sustained workload (test=workload)
      - trch_mux
-     - 82.84
+     - 81.16
      - VDD
-     - 6.20
-     - 0.516%
-     - 830.9, 952.6
-     - 32.3%
+     - 6.09
+     - 0.507%
+     - 434.7, 196.0
+     - 31.7%
    * - sustained workload (test=workload)
      - trch_mux
-     - 82.84
+     - 81.16
      - VSS
-     - 5.60
-     - 0.467%
-     - 282.6, 1319.5
-     - 29.2%
+     - 5.55
+     - 0.462%
+     - 405.9, 1190.2
+     - 28.9%
    * - memory BIST (test=bist)
      - trch_mux_bist
-     - 81.61
+     - 79.98
      - VDD
-     - 5.82
-     - 0.485%
-     - 830.9, 952.6
-     - 30.3%
+     - 5.68
+     - 0.473%
+     - 434.7, 196.0
+     - 29.6%
    * - memory BIST (test=bist)
      - trch_mux_bist
-     - 81.61
+     - 79.98
      - VSS
-     - 5.32
-     - 0.443%
-     - 282.6, 1319.5
-     - 27.7%
+     - 5.30
+     - 0.442%
+     - 405.9, 1190.2
+     - 27.6%
 
-Of the workload's power, 23.61 mW is in the clock network, 2.49 mW in the
+Of the workload's power, 21.91 mW is in the clock network, 2.49 mW in the
 SRAMs and 0.10 mW is leakage. BIST draws about as much as the workload, with
-7.65 mW in the SRAMs. The worst VDD point lies in the lane logic west of the
-512x64 column, midway between the north and south taps, and the worst VSS
-point in lane 0 near the west edge.
+7.65 mW in the SRAMs. The worst VDD point lies in lane 2 near the south edge,
+and the worst VSS point in lane 0 towards the north (each at a decap cell;
+the coordinates are those of the cell's origin).
 
 ``make ir-views SIGNOFF_OUT=build/signoff/RUN`` writes, for one sign-off
 run, ``trch_mux_ir_ACTIVITY.csv`` with the worst drop of each rail and
@@ -167,8 +166,8 @@ their own tree inside the block. The two clocks are asynchronous and cross
 only through synchronizers. Your tree must balance against the latency from
 the clock pin to the block's registers given below. For the memories' input
 hold, each SRAM's clock arrives before the mean clock of the registers that
-exchange data with it, by 0.48 to 0.62 ns at the slow corner and 0.20 to
-0.27 ns at the fast corner (``make layout-checks`` on this layout).
+exchange data with it, by 0.50 to 0.61 ns at the slow corner and 0.21 to
+0.26 ns at the fast corner (``make layout-checks`` on this layout).
 
 .. list-table:: Clock latency from the clock pin, func mode, propagated
    :header-rows: 1
@@ -183,31 +182,31 @@ exchange data with it, by 0.48 to 0.62 ns at the slow corner and 0.20 to
    * - clk
      - flip-flops, the 252 spare flip-flops among them
      - 12,658
-     - 1.781
-     - 2.239
-     - 0.784
-     - 0.984
+     - 1.609
+     - 2.078
+     - 0.694
+     - 0.912
    * - clk
      - SRAM clock pins (A_CLK, B_CLK)
      - 16
-     - 1.383
-     - 1.738
-     - 0.607
-     - 0.775
+     - 1.192
+     - 1.507
+     - 0.528
+     - 0.694
    * - jtag_tck (rising edge)
      - flip-flops
      - 107
-     - 0.616
-     - 0.711
-     - 0.270
-     - 0.313
+     - 0.532
+     - 0.617
+     - 0.225
+     - 0.263
    * - jtag_tck (falling edge)
      - u_tap.tdo_q, u_tap.tdo_en_q
      - 2
-     - 0.633
-     - 0.718
-     - 0.274
-     - 0.314
+     - 0.544
+     - 0.616
+     - 0.232
+     - 0.265
 
 Min is the earliest arrival and max the latest, with the 5% OCV derates and
 the extracted parasitics of the final layout. ``make clock-latency`` measures
@@ -417,9 +416,9 @@ reset held inactive. A metal-only ECO disconnects the inputs of the spare
 cells that it uses from their tie cells, connects them to the changed logic,
 and reroutes only the changed nets, so the base layers stay as they are.
 
-``make layout-checks`` on this layout reports the spare cells at 1.48% of the
-logic instances, the farthest logic cell 142.0 um from a group, and decap in
-70.2% of the row area that logic leaves free.
+``make layout-checks`` on this layout reports the spare cells at 1.44% of the
+logic instances, the farthest logic cell 141.9 um from a group, and decap in
+70.1% of the row area that logic leaves free.
 
 Hand-off views
 --------------
@@ -474,7 +473,9 @@ The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 rules hold one process corner, so the three SPEF files carry the same nominal
 extraction. The sign-off scales wire capacitance by corner, and the SPEF files
 do not. The standalone SDC files source nothing, name no path, and name the
-scan flip-flops in any library. The folders ``model_sdc_func`` and
+scan flip-flops in any library. Their port delays refer, by -reference_pin, to
+the clock pin of the register whose clock arrival is nearest the mean at both
+the slow and the fast corner, the register that the flow's own timing uses. The folders ``model_sdc_func`` and
 ``model_sdc_shift`` are working copies for the models and are not part of
 the hand-off.
 
@@ -494,10 +495,7 @@ fails on a mismatch or on anything that it cannot read:
 - The open timer reads the netlist, the three SPEF files and each
   standalone SDC, with every query matching. Every endpoint is constrained,
   and the worst setup and hold in each mode at both corners must match the
-  flow's own report of the ECO stage within 2 ps. In this build seven of the
-  eight figures match, and func setup at the fast corner reads 2.905 ns
-  against the flow's 2.916 ns. That 11.5 ps difference fails the readback,
-  and its cause has not been found yet.
+  flow's own report of the ECO stage within 2 ps. All eight figures match.
 
 .. list-table:: Slack of the views in the open timer (ns)
    :header-rows: 1
@@ -508,15 +506,15 @@ fails on a mismatch or on anything that it cannot read:
      - fast setup
      - fast hold
    * - func
-     - 0.739
-     - 0.228
-     - 2.905 (flow 2.916)
-     - 0.078
+     - 0.563
+     - 0.254
+     - 2.933
+     - 0.088
    * - shift
-     - 1.953
-     - 0.334
-     - 3.410
-     - 0.106
+     - 2.177
+     - 0.319
+     - 3.418
+     - 0.108
 
 These checks do not cover the following, which remain with the chip:
 

@@ -577,7 +577,12 @@ throughput record (runs/throughput.rst) showed the workload missing the
 specification's goal of 5.4 coded bits a cycle while a lane held only two
 code blocks. Its synthesis gives 83,005 cells (79,052 at 7e13fb1, both with
 buffers and ties) and 12,515 flip-flops, and it was reviewed as the design
-review's cases S7 to S12 record.
+review's cases S7 to S12 record. The record queue of that change was then
+rewritten with constant indices (commit bc5f67c), with no change of function,
+because the sign-off's rtl check could not pair its registers
+(runs/rtl_check_closure.rst); its synthesis gives 84,338 cells (84,325 by the
+sign-off's count) and the same
+12,515 flip-flops.
 
 Floorplan
 ---------

@@ -114,13 +114,38 @@ decisions.
      - none reported
      - 0 (router); sign-off DRC passed with fill
      - 2,877,621, 57%
+   * - record queue with constant indices bc5f67c, first layout (``rtl_check_closure.rst``)
+     - ECO
+     - -1.193 (a 65-buffer chain from placement)
+     - -13.627
+     - +0.090
+     - 0.098 (the global placement of the next row, which the repair follows)
+     - not run
+     - not measured (build not kept)
+   * - wires cut at 400 um in placement repair 30806aa (``rtl_check_closure.rst``)
+     - ECO, GDS, views
+     - +0.791
+     - 0
+     - +0.090
+     - 0.098
+     - not run
+     - 2,897,544 (cells in rows and macros), 57.2%
+   * - clock tree with no skew on purpose 106e629, 4b6556c (``rtl_check_closure.rst``)
+     - ECO, GDS, views, whole sign-off
+     - +0.562
+     - 0
+     - +0.088
+     - 0.098
+     - 0 (router)
+     - 2,896,239 (cells in rows and macros), 57.2% (54.34% at the floorplan)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
 and fast corners. The sign-off's own slack check passed on every row that it ran on.
 
 The area of the routed rows is the router's design area at the ECO stage, over
-the core of 5,066,578 um2. The rows marked rebuilt were built again from the
+the core of 5,066,578 um2; for the last two rows it is the cell area in the
+rows that the decap check reports plus the macros, over the same core. The rows marked rebuilt were built again from the
 flow of their commit (9de8fb9 and e42be98) into a clean build folder, to the
 ECO stage, and their ECO reports gave the same setup and hold as the rows, so
 the rebuilt layouts are taken to be those runs. The first route and the first
