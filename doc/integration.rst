@@ -12,7 +12,7 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-Figures from the layout come from the build of commit 4b6556c, made by
+Figures from the layout come from the build of commit 75e86fb, made by
 ``make signoff`` from a clean checkout. The sign-off runs named here are its
 whole sign-off (``trch_mux``) and its power and IR run with the BIST activity
 (``trch_mux_bist``). Each figure is given once below.
@@ -114,41 +114,41 @@ uses at 1.25 times its power.
      - share of the 2%
    * - sustained workload (test=workload)
      - trch_mux
-     - 81.16
+     - 80.94
      - VDD
-     - 6.09
-     - 0.507%
-     - 434.7, 196.0
-     - 31.7%
+     - 6.45
+     - 0.537%
+     - 324.3, 324.5
+     - 33.6%
    * - sustained workload (test=workload)
      - trch_mux
-     - 81.16
+     - 80.94
      - VSS
-     - 5.55
-     - 0.462%
-     - 405.9, 1190.2
-     - 28.9%
+     - 5.51
+     - 0.459%
+     - 215.8, 1409.5
+     - 28.7%
    * - memory BIST (test=bist)
      - trch_mux_bist
-     - 79.98
+     - 79.79
      - VDD
-     - 5.68
-     - 0.473%
-     - 434.7, 196.0
-     - 29.6%
+     - 6.11
+     - 0.510%
+     - 324.3, 324.5
+     - 31.8%
    * - memory BIST (test=bist)
      - trch_mux_bist
-     - 79.98
+     - 79.79
      - VSS
-     - 5.30
-     - 0.442%
-     - 405.9, 1190.2
-     - 27.6%
+     - 5.27
+     - 0.439%
+     - 215.8, 1409.5
+     - 27.4%
 
-Of the workload's power, 21.91 mW is in the clock network, 2.49 mW in the
+Of the workload's power, 21.73 mW is in the clock network, 2.49 mW in the
 SRAMs and 0.10 mW is leakage. BIST draws about as much as the workload, with
 7.65 mW in the SRAMs. The worst VDD point lies in lane 2 near the south edge,
-and the worst VSS point in lane 0 towards the north (each at a decap cell;
+and the worst VSS point in lane 0 near the north edge (each at a decap cell;
 the coordinates are those of the cell's origin).
 
 ``make ir-views SIGNOFF_OUT=build/signoff/RUN`` writes, for one sign-off
@@ -166,8 +166,8 @@ their own tree inside the block. The two clocks are asynchronous and cross
 only through synchronizers. Your tree must balance against the latency from
 the clock pin to the block's registers given below. For the memories' input
 hold, each SRAM's clock arrives before the mean clock of the registers that
-exchange data with it, by 0.50 to 0.61 ns at the slow corner and 0.21 to
-0.26 ns at the fast corner (``make layout-checks`` on this layout).
+exchange data with it, by 0.49 to 0.59 ns at the slow corner and 0.20 to
+0.25 ns at the fast corner (``make layout-checks`` on this layout).
 
 .. list-table:: Clock latency from the clock pin, func mode, propagated
    :header-rows: 1
@@ -182,31 +182,31 @@ exchange data with it, by 0.50 to 0.61 ns at the slow corner and 0.21 to
    * - clk
      - flip-flops, the 252 spare flip-flops among them
      - 12,658
-     - 1.609
-     - 2.078
-     - 0.694
-     - 0.912
+     - 1.610
+     - 2.036
+     - 0.698
+     - 0.903
    * - clk
      - SRAM clock pins (A_CLK, B_CLK)
      - 16
-     - 1.192
-     - 1.507
-     - 0.528
-     - 0.694
+     - 1.180
+     - 1.494
+     - 0.522
+     - 0.690
    * - jtag_tck (rising edge)
      - flip-flops
      - 107
-     - 0.532
-     - 0.617
-     - 0.225
-     - 0.263
+     - 0.519
+     - 0.603
+     - 0.220
+     - 0.257
    * - jtag_tck (falling edge)
      - u_tap.tdo_q, u_tap.tdo_en_q
      - 2
-     - 0.544
-     - 0.616
-     - 0.232
-     - 0.265
+     - 0.533
+     - 0.604
+     - 0.227
+     - 0.261
 
 Min is the earliest arrival and max the latest, with the 5% OCV derates and
 the extracted parasitics of the final layout. ``make clock-latency`` measures
@@ -416,9 +416,9 @@ reset held inactive. A metal-only ECO disconnects the inputs of the spare
 cells that it uses from their tie cells, connects them to the changed logic,
 and reroutes only the changed nets, so the base layers stay as they are.
 
-``make layout-checks`` on this layout reports the spare cells at 1.44% of the
+``make layout-checks`` on this layout reports the spare cells at 1.45% of the
 logic instances, the farthest logic cell 141.9 um from a group, and decap in
-70.1% of the row area that logic leaves free.
+70.2% of the row area that logic leaves free.
 
 Hand-off views
 --------------
@@ -495,7 +495,9 @@ fails on a mismatch or on anything that it cannot read:
 - The open timer reads the netlist, the three SPEF files and each
   standalone SDC, with every query matching. Every endpoint is constrained,
   and the worst setup and hold in each mode at both corners must match the
-  flow's own report of the ECO stage within 2 ps. All eight figures match.
+  flow's own report of the ECO stage within 2 ps. Seven of the eight match;
+  func setup at the slow corner reads 0.5995 ns against the flow's 0.597 ns,
+  2.5 ps apart, which fails the readback. Its cause was not looked for.
 
 .. list-table:: Slack of the views in the open timer (ns)
    :header-rows: 1
@@ -506,15 +508,15 @@ fails on a mismatch or on anything that it cannot read:
      - fast setup
      - fast hold
    * - func
-     - 0.563
-     - 0.254
-     - 2.933
+     - 0.600 (flow 0.597)
+     - 0.252
+     - 2.928
      - 0.088
    * - shift
-     - 2.177
-     - 0.319
+     - 2.183
+     - 0.302
      - 3.418
-     - 0.108
+     - 0.102
 
 These checks do not cover the following, which remain with the chip:
 

@@ -254,19 +254,124 @@ thread) found no violation in any of its 31 rules on the final GDS of this
 layout (same DEF as above), nor on the GDS of the layout of commit 30806aa.
 It is not one of the project's scripted checks and was run by hand.
 
+Non-default rule on the clock tree
+----------------------------------
+
+The clk skew of 0.261 ns came mostly from routing: the tree builder reported
+121.7 ps of its own and up to 116.4 ps more from routing. Two changes were
+each built from the spare-cell stage to the ECO (copies of the stage scripts
+with the option changed, THREADS = 8, in folders outside the repository) and
+measured with scripts/check_clocks.tcl at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree options
+     - clk skew (slow)
+     - memory lead (slow)
+     - func setup, slow
+     - func hold, fast
+   * - -max_skew 0 (commit 106e629)
+     - 0.261 ns
+     - 0.503 to 0.606 ns
+     - +0.562 ns
+     - +0.088 ns
+   * - -max_skew 0 -apply_ndr full
+     - 0.219 ns
+     - 0.486 to 0.592 ns
+     - +0.597 ns
+     - +0.088 ns
+   * - -max_skew 0 -sink_clustering_max_diameter 60
+     - 0.218 ns
+     - 0.464 to 0.619 ns
+     - +0.405 ns
+     - +0.092 ns
+
+The tree with the non-default rule on every level above the registers is the
+same tree (121.7 ps by the builder), routed on wider wires; the router left
+no violation. It was taken (commit 75e86fb). The smaller cluster diameter
+gave the same skew at 0.19 ns less setup slack.
+
+Whole sign-off of the layout with the rule
+------------------------------------------
+
+``make THREADS=8 signoff`` ran again from a clean clone, of commit 75e86fb
+(build/ a link to an empty folder). Its final DEF has the same sha256
+(fe953035...) as the experiment's layout above. The whole sign-off
+(``--record``) ended::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 119 s
+   PASS  placement    3 of 3 items passed, 123 s
+   PASS  antenna      1 of 1 items passed, 169 s
+   PASS  crossings    9 of 9 items passed, 225 s
+   PASS  grid         7 of 7 items passed, 249 s
+   PASS  bench        16 of 16 items passed, 336 s
+   PASS  parasitics   3 of 3 items passed, 675 s
+   PASS  electrical   19 of 19 items passed, 680 s
+   PASS  slack        39 of 39 items passed, 686 s
+   PASS  corners      12 of 12 items passed, 720 s
+   PASS  coverage     3 of 3 items passed, 766 s
+   PASS  constrained  19 of 19 items passed, 797 s
+   PASS  exceptions   3 of 3 items passed, 797 s
+   PASS  clocks       16 of 16 items passed, 797 s
+   PASS  sdc          21 of 21 items passed, 797 s
+   PASS  power        4 of 4 items passed, 820 s
+   PASS  lvs          13 of 13 items passed, 1316 s
+   PASS  gatesim      24 of 24 items passed, 1362 s
+   PASS  routing      6 of 6 items passed, 1537 s
+   PASS  ir           2 of 2 items passed, 1549 s
+   PASS  macros       19 of 19 items passed, 1549 s
+   PASS  mutants      2 of 2 items passed, 2090 s
+   PASS  rtl          7 of 7 items passed, 2323 s
+   PASS  drc          3 of 3 items passed, 4123 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 143 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS trch_mux: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its figures: setup +0.473 ns (func, slow corner, u_tti.rb3[0] to
+u_mux.fifo_w0[31]), hold +0.085 ns (shift, fast corner), 80.94 mW on the
+workload at the typical corner, static drop 0.537% (6.45 mV) on VDD and
+0.459% (5.51 mV) on VSS, 5.50 coded bits a cycle, egress latency 7 cycles,
+79,359 cells with buffers and ties aside, lines 96.96% and branches 94.58%,
+mutants 26 of 30 and 17 of 20. The rtl check proved 12,466 of 12,495
+registers' next states and every output, clock, reset and macro input; 29 of
+40,358 compare points rest on 20,000 random cycles, with no difference in 64
+runs. runs/signoff.csv holds the recorded figures, which replace those of
+commit 4b6556c.
+
+The BIST power and ir run passed (79.79 mW, 0.510% on VDD). The own checks
+gave: layout checks 5 of 5 (clk skew 0.219 ns slow and 0.111 ns fast, memory
+lead 0.486 to 0.592 ns slow, spare cells 1.45%, decap 70.2%), scan-sim,
+xprop-sim on the netlist and the RTL, and bist-fault-sim pass; the views
+readback passed 8 of 9 and failed on func setup at the slow corner::
+
+   readback: FAIL func slow setup    0.5995 ns, flow    0.597 ns
+
+2.5 ps from the flow's report, where 2 ps are allowed. Its cause was not
+looked for in this session, so ``make signoff`` exited with status 2 (100
+minutes) after SIGNOFF PASS. The strict antenna deck was not run on this
+layout.
+
+
 What is open
 ------------
 
-* The clock skew of clk among registers is 0.261 ns at the slow corner against
-  the 0.25 ns that ``make layout-checks`` holds. Two attempts are recorded
-  above (no skew on purpose, which took it from 0.397 to 0.261 ns, and the
-  tool's repair of the routed tree, which could not judge it). The sign-off's
-  clocks check, which bounds skew at the port registers, passed.
+* The views readback misses by 2.5 ps on func setup at the slow corner of the
+  signed-off layout (above); cause not looked for.
 * Seven mutants survive (``mutants.rst``), within the sign-off's bars.
-* 30 compare points of the rtl check rest on random cycles.
+* 29 compare points of the rtl check rest on random cycles.
 * The ECO stage still reads its constraints before the extracted parasitics,
   so its repairs take the port budgets' reference register as chosen without
   them. Changing that changes the layout, and was not done.
 * Throughput of whole TTIs sent back to back (design review S8, S9) is 3.90
   and 3.87 coded bits a cycle (``review_traffic.rst``), not fixed.
-* Timing of the block inside the chip was not run.
+* Timing of the block inside the chip was not run, nor the strict antenna
+  deck on the signed-off layout.

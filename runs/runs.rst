@@ -131,13 +131,21 @@ decisions.
      - not run
      - 2,897,544 (cells in rows and macros), 57.2%
    * - clock tree with no skew on purpose 106e629, 4b6556c (``rtl_check_closure.rst``)
-     - ECO, GDS, views, whole sign-off
+     - ECO, GDS, views, whole sign-off (SIGNOFF PASS)
      - +0.562
      - 0
      - +0.088
      - 0.098
      - 0 (router)
      - 2,896,239 (cells in rows and macros), 57.2% (54.34% at the floorplan)
+   * - non-default rule on the clock tree 75e86fb, signed off (``rtl_check_closure.rst``)
+     - ECO, GDS, views, whole sign-off
+     - +0.597 (sign-off +0.473)
+     - 0
+     - +0.088 (sign-off +0.085)
+     - 0.098
+     - 0 (router); sign-off DRC passed with fill
+     - not measured in the decap check's terms (free row area 1,847,183 um2)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
