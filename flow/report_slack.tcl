@@ -38,6 +38,20 @@ foreach corner {slow fast} {
   puts $line
   puts $report $line
 }
+
+# Write the same figures with the inputs of each gate timed one by one
+# By default the timer times a gate's inputs that carry one signal as switching together, which the open timer
+# that reads the hand-off views does not: on one layout that put 2.4 ps on a single mux arc of the worst setup
+# path. The views readback compares against these lines, so that both timers apply the same delay model; the
+# lines above, with the inputs switching together, stay the flow's figures.
+set_joint_inputs 0
+foreach corner {slow fast} {
+  set line [format "%s %s %s, inputs one by one: setup %.4f ns, hold %.4f ns" $stage $mode $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  puts $line
+  puts $report $line
+}
+set_joint_inputs 1
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $build/${stage}_slack_$mode.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $build/${stage}_slack_$mode.rpt

@@ -6,8 +6,7 @@ set views $::env(VIEWS_DIR)
 set mode $::env(MODE)
 set reference $::env(SLACK_REPORT)
 
-# Allow 2 ps for the report's rounding to 1 ps, the other timer and the repeated extraction, which moves a few
-# capacitances by up to 0.1%
+# Allow 2 ps for the other timer and the repeated extraction, which moves a few capacitances by up to 0.1%
 set tolerance 0.002
 
 # Read every corner with its own parasitics
@@ -35,18 +34,28 @@ if {[string trim $unchecked] ne ""} {
 puts "readback: every endpoint of $mode is constrained"
 
 # Compare setup and hold at each corner with the flow's own report of the ECO stage
+# The flow's timer times a gate's inputs that carry one signal as switching together, and this timer times them
+# one by one, so the comparison takes the report's figures with the inputs timed one by one. The flow's usual
+# figures are printed beside them.
 set text [read [set channel [open $reference]]][close $channel]
 set misses 0
 foreach corner {slow fast} {
-  if {![regexp -line "^12_eco $mode $corner: setup (\\S+) ns, tns \\S+ ns, hold (\\S+) ns" $text -> setup hold]} {
+  set pattern "^12_eco $mode $corner, inputs one by one: setup (\\S+) ns, hold (\\S+) ns$"
+  if {![regexp -line $pattern $text -> setup hold]} {
+    error "readback: no $mode $corner line with the inputs one by one in $reference"
+  }
+  set pattern "^12_eco $mode $corner: setup (\\S+) ns, tns \\S+ ns, hold (\\S+) ns"
+  if {![regexp -line $pattern $text -> joint_setup joint_hold]} {
     error "readback: no $mode $corner line in $reference"
   }
+  puts [format "readback: flow %s %s with the inputs switching together: setup %s ns, hold %s ns" $mode $corner \
+    $joint_setup $joint_hold]
   set measured [dict create setup [worst_slack -corner $corner -max] hold [worst_slack -corner $corner -min]]
   foreach {check expected} [list setup $setup hold $hold] {
     set value [dict get $measured $check]
     set ok [expr {abs($value - $expected) <= $tolerance + 1e-9}]
     if {!$ok} { incr misses }
-    puts [format "readback: %-4s %s %s %-5s %9.4f ns, flow %8.3f ns" [expr {$ok ? "pass" : "FAIL"}] $mode $corner \
+    puts [format "readback: %-4s %s %s %-5s %9.4f ns, flow %9.4f ns" [expr {$ok ? "pass" : "FAIL"}] $mode $corner \
       $check $value $expected]
   }
 }
