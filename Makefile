@@ -141,7 +141,7 @@ bist-fault-sim:
 	@grep -q '^BENCH PASS' $(BIST_FAULT)/sim.log || { echo "bist-fault-sim: no BENCH PASS in $(BIST_FAULT)/sim.log"; exit 1; }
 	@echo "bist-fault-sim: PASS, fail bits 9 to 14 and no others on $(NETLIST)"
 
-# Traffic cases of the design review's throughput findings on the RTL (tests/review/README.rst)
+# Traffic cases of the design review's findings on the RTL (tests/review/README.rst)
 .PHONY: review-traffic
 review-traffic:
 	bash tests/review/run.sh

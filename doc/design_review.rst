@@ -178,7 +178,8 @@ guide); "case" names a generated script in tests/cases.
      - BIST runs the groups one after another and each 512x64 memory
        alone. The static drop with BIST activity is to be checked against
        the same limit.
-     - test=bist; the drop with BIST activity is not yet run
+     - test=bist; ``make signoff`` measures the static drop with the BIST
+       run's activity on the final layout (runs/signoff.csv)
    * - S7
      - Two turbo blocks of K = 4,682 (three blocks of 3,097 bits with a
        24-bit CRC) each need the whole memory, and word 48 of the second
@@ -227,7 +228,9 @@ guide); "case" names a generated script in tests/cases.
      - low
      - The hold ends once the lane holds fewer than three TTIs, as the RTL
        already does, and the specification now says so.
-     - not run with a late TTI while a last word is held
+     - case review_s11 of ``make review-traffic``: BENCH PASS, with the lane
+       monitor showing lane 0 hold the last word until the build closed its
+       TTI (runs/review_traffic.rst). Not one of the sign-off's bench runs
    * - S12
      - Nothing said when the encoder may start a block, so a read of a word
        not yet written did not follow from the allocation rule, and one

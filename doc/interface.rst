@@ -226,7 +226,9 @@ s_axis_tready is 0 during reset and while a memory BIST runs. Otherwise it
 drops only while the lane that holds the current transport block has no
 room, while a TrCH write waits for a frame build of its cell, or on the last
 word of a TTI while its lane holds three TTIs (see `Shared resources`_).
-Ingress never waits for a free lane.
+Ingress never waits for a free lane. Ingress holds two words, so a word that
+has to wait is taken, and so is the word after it, before s_axis_tready
+drops.
 
 Every packet takes effect, and sets its flags, at most 256 cycles after its
 last word is taken. A TrCH write that waits for a build takes effect at most

@@ -9,7 +9,7 @@ from trch_model import CONVOLUTIONAL_HALF, CONVOLUTIONAL_THIRD, TURBO, DTX
 
 CASE_DIRECTORY = os.environ.get("CASE_DIR") or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
-END, SEND, WAIT, IDLE, REQ, WORD, FLAGS, START, STOP, RESET = range(10)
+END, SEND, WAIT, IDLE, REQ, WORD, FLAGS, START, STOP, RESET, LATER, JOIN = range(12)
 
 CRC_CODES = {0: 0, 8: 1, 12: 2, 16: 3, 24: 4}
 TTI_CODES = {1: 0, 2: 1, 4: 2, 8: 3}
@@ -78,6 +78,7 @@ class Script:
         self.lane_work = []
         self.burst_bits = None
         self.counts = {}
+        self.later = None
 
     # records
 
@@ -93,6 +94,20 @@ class Script:
             self.record(SEND, (gap & 0xFF) << 40 | last << 32 | (word & 0xFFFFFFFF))
             self.block.send(word, last, gap)
             self.cycles += 1 + gap
+
+    def send_later(self, word, last):
+        """Present one word and go on with the next records while it waits. The
+        model takes it at the JOIN record, once every frame build has finished."""
+        self.record(LATER, last << 32 | (word & 0xFFFFFFFF))
+        self.later = (word, last)
+
+    def join(self):
+        self.record(JOIN)
+        word, last = self.later
+        self.later = None
+        self.block.wait(max(0, self.block.build_free_at - self.block.now))
+        self.block.send(word, last)
+        self.cycles += 1
 
     def wait(self, cycles):
         if cycles <= 0:

@@ -12,7 +12,7 @@ import sys
 import gen_cases
 import trch_model as model
 from gen_cases import Script
-from trch_model import TURBO
+from trch_model import CONVOLUTIONAL_HALF, TURBO
 
 CASE_DIRECTORY = os.environ.get("CASE_DIR") or os.path.join(
     os.path.dirname(os.path.abspath(__file__)), "..", "build", "review_cases")
@@ -80,7 +80,41 @@ def review_s9():
     return script
 
 
-CASES = [review_s7, review_s8, review_s9]
+def review_s11():
+    script = Script("review_s11", 24, "design review S11: a TTI closed by tti_late at its first "
+                    "build while its last word is held, because its lane already holds three TTIs")
+    script.cell(0, 2160, 0, 0x0AA, 0)
+    script.cell(1, 600, 68, 0x0F0, 0)
+    for lane in range(model.LANES):
+        script.trch(lane, 1, lane, 1, TURBO, 16, lane, 0, 9088)
+    script.trch(8, 0, 0, 1, CONVOLUTIONAL_HALF, 16, 3, 0, 640)
+    script.trch(9, 0, 1, 1, CONVOLUTIONAL_HALF, 16, 3, 20, 640)
+    script.flags()
+
+    # a long turbo block on every lane, then TrCH 8 for CFN 2 and TrCH 9 for CFN 1,
+    # both taken by lane 0, the lowest working lane, which then holds three TTIs
+    for lane in range(model.LANES):
+        script.tti(lane, 0, 1, 3000)
+    script.tti(8, 2, 1, 200)
+    packet = script.tti(9, 1, 1, 200, send=0)[0]
+    script.send(packet[:-1], last_on=-1)
+
+    # lane 0 holds the last word of TrCH 9 while it codes its turbo block, and the
+    # slot-0 request of frame 0 builds frame 1 with TrCH 9 still being written. The
+    # model takes the word after the build.
+    script.send_later(packet[-1], 1)
+    script.request(0, 0, 0)
+    script.join()
+    script.idle()
+    script.flags("eg_unbuilt", "tti_late", "tti_missing")
+
+    # frame 1 carries DTX for TrCH 9, and frame 2 the data of TrCH 8
+    script.frames([0], 1, 2, bootstrap=False)
+    script.flags("tti_missing")
+    return script
+
+
+CASES = [review_s7, review_s8, review_s9, review_s11]
 
 
 def main(names):

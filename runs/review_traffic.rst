@@ -1,5 +1,5 @@
-Traffic of the design review's findings S7 to S9 on the RTL
-===========================================================
+Traffic of the design review's findings S7, S8, S9 and S11 on the RTL
+=====================================================================
 
 The design review of the code-block memory in eighths (doc/design_review.rst,
 S7 to S9) judged three kinds of traffic with a cycle model only. This record
@@ -93,8 +93,55 @@ review's remedy for S8, the working lane with the fewest TTIs and a last-word
 hold only when no lane would be free, was not made in the RTL and remains a
 known weakness for a MAC that sends whole TTIs one after another.
 
+A late TTI behind a held last word (S11)
+----------------------------------------
+
+Finding S11 asks what happens when a lane that holds three TTIs keeps back
+the last word of the newest, and that TTI reaches its first frame build
+still being written. The build closes it (tti_late), and the hold must then
+end, because a closed TTI is never coded. Case review_s11 builds that
+situation: a 3,000-bit turbo TTI on each lane, then TrCH 8 (CFN 2) and
+TrCH 9 (CFN 1), both taken by lane 0, and the slot-0 request of frame 0 sent
+while the last word of TrCH 9 waits. The bench had no way to send a word and
+go on with other records while it waits, so it gained the LATER and JOIN
+records (tb/README.rst, Scripts). The model takes such a word after the
+build.
+
+``bash tests/review/run.sh review_s11`` on the RTL (unchanged since commit
+bc5f67c)::
+
+   review: pass review_s11
+     record 387: the LATER word was taken after 1 cycles
+     lane 0: last word held by three TTIs from clk cycle 1387 to 2380
+
+Every egress word of frames 1 and 2 matched the model (DTX for TrCH 9, the
+data of TrCH 8), and the flags were eg_unbuilt, tti_late and tti_missing as
+the model gives. A copy of the case without the slot request (run once, not
+committed) held the word from cycle 1387 to 5653, when lane 0 had coded its
+turbo block, so in review_s11 the hold ended at the closure and not at the
+coding.
+
+The bench passes review_s11 whether or not the word is held: a copy of the
+RTL with ``hold_last`` tied to 0 (build folder outside the repository, not
+committed) gave BENCH PASS, because the unheld TTI is then still being coded
+at the build and is closed the same way. So the run also requires the lane
+monitor's hold line, and on that copy it failed::
+
+   review: review_s11 passed the bench but never reached its situation (no line ^lane 0: last word held by three TTIs)
+   review: FAIL review_s11
+
+No bench run checks the hold itself at the ports, and no run reaches the
+deadlock that the hold exists to prevent.
+
+The port took the held word at once. Ingress keeps a head and a skid
+register, so a word that must wait is taken, and so is the next one; a third
+word (the second word of a cell write, in another copy of the case) waited
+4,267 cycles, until the hold ended. The interface specification said that
+s_axis_tready drops on the held word itself; its Ingress section now says
+that ingress holds two words.
+
 What was not run
 ----------------
 
 The cases ran at LANES = 3 only, on the RTL only (not on a netlist), and with
-one seed. S11 (a late TTI while a last word is held) still has no run.
+one seed.
