@@ -12,8 +12,9 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-Figures from the layout come from the build of commit 75e86fb, made by
-``make signoff`` from a clean checkout. The sign-off runs named here are its
+Figures from the layout come from the build of commit 8b694b7, made by
+``make signoff`` from a clean checkout. Its layout is that of commit 75e86fb
+(the same final DEF). The sign-off runs named here are its
 whole sign-off (``trch_mux``) and its power and IR run with the BIST activity
 (``trch_mux_bist``). Each figure is given once below.
 
@@ -495,9 +496,11 @@ fails on a mismatch or on anything that it cannot read:
 - The open timer reads the netlist, the three SPEF files and each
   standalone SDC, with every query matching. Every endpoint is constrained,
   and the worst setup and hold in each mode at both corners must match the
-  flow's own report of the ECO stage within 2 ps. Seven of the eight match;
-  func setup at the slow corner reads 0.5995 ns against the flow's 0.597 ns,
-  2.5 ps apart, which fails the readback. Its cause was not looked for.
+  flow's own report of the ECO stage within 2 ps. The flow's timer times the
+  inputs of a gate that carry one signal as switching together, and the open
+  timer one by one, so the comparison is with the flow's figures timed one
+  by one. All eight match. With its own model the flow reads func setup at
+  the slow corner 2.5 ps lower (0.597 ns), from one mux on that path.
 
 .. list-table:: Slack of the views in the open timer (ns)
    :header-rows: 1
@@ -508,7 +511,7 @@ fails on a mismatch or on anything that it cannot read:
      - fast setup
      - fast hold
    * - func
-     - 0.600 (flow 0.597)
+     - 0.600 (flow 0.599, or 0.597 with its own model)
      - 0.252
      - 2.928
      - 0.088

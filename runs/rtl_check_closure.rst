@@ -252,7 +252,7 @@ itself (the stricter copy that ``signoff help closing`` gives, made with sed
 into a folder outside the repository and run with KLayout, 34 minutes, one
 thread) found no violation in any of its 31 rules on the final GDS of this
 layout (same DEF as above), nor on the GDS of the layout of commit 30806aa.
-It is not one of the project's scripted checks and was run by hand.
+It is not one of the project's scripted checks and was run outside make.
 
 Non-default rule on the clock tree
 ----------------------------------
@@ -355,17 +355,77 @@ readback passed 8 of 9 and failed on func setup at the slow corner::
 
    readback: FAIL func slow setup    0.5995 ns, flow    0.597 ns
 
-2.5 ps from the flow's report, where 2 ps are allowed. Its cause was not
-looked for in this session, so ``make signoff`` exited with status 2 (100
-minutes) after SIGNOFF PASS. The strict antenna deck was not run on this
-layout.
+2.5 ps from the flow's report, where 2 ps are allowed, so ``make signoff``
+exited with status 2 (100 minutes) after SIGNOFF PASS. The cause is in the
+next section.
+
+Views readback and the timers' delay models
+-------------------------------------------
+
+The worst func setup path at the slow corner was reported by both timers
+from the build above (scripts in /tmp, not committed): the flow's timer on
+``12_eco.odb`` with ``12_eco.spef``, and the open timer on the views' netlist
+and SDC, once with the views' SPEF files and once with ``12_eco.spef`` in
+their place. Both SPEF choices gave 0.5995 ns in the open timer, so the
+repeated extraction was not the cause. Both timers named the same path (to
+``g_lane[1].u_lane.u_tintlv.s2_offset[12]``) with the same required time.
+Every stage agreed within 0.3 ps except one mux, whose A0 to X delay read
+0.3466 ns in the flow and 0.3442 ns in the open timer, with the same input
+slew, load and table value (0.32786 and 0.32782 ns before the 1.05 derate in
+``report_dcalc``).
+
+The flow's timer by default times the inputs of a gate that carry one signal
+as switching together (``set_joint_inputs 1``), and the open timer times
+them one by one. With ``set_joint_inputs 0`` in a copy of the report script
+the flow read 0.5990 ns, 0.5 ps from the readback. Commit 9aadb13 has the
+slack report also write each corner's figures with the inputs timed one by
+one, and the readback compares against those and prints the usual figures
+beside them. The 2 ps tolerance is unchanged, and the flow's own figures
+(and the tree, repair and ECO steps) still use the joint-input model. The
+2.6 ps miss of the first layout above is likely the same, but its build was
+not kept.
+
+On the build of 75e86fb the changed readback passed both modes. It was also
+run against that build's old report, which has no such lines, and against a
+copy whose func slow line was changed from 0.5990 to 0.5960 ns; it failed
+both times::
+
+   Error: readback_timing.tcl, 61 readback: no func slow line with the inputs one by one in .../12_eco_slack_func.rpt
+   Error: readback_timing.tcl, 64 readback: 1 slack figures differ from .../bad_func.rpt by more than 0.002 ns
+
+Whole sign-off of commit 8b694b7
+--------------------------------
+
+``make THREADS=8 signoff`` ran from a clean clone of commit 8b694b7 (the
+readback change above and the design review's S11 case, which changes the
+bench but no bench run of the sign-off) in 97 minutes. The flow rebuilt the
+same layout: ``final.def`` has the same sha256 (fe953035...) as the build of
+75e86fb, and the GDS differs only in its date records. The whole sign-off
+ended in SIGNOFF PASS with 30 checks passed and every figure of
+runs/signoff.csv unchanged; the BIST run gave 79.79 mW and its drop passed
+again. Every own check passed, the views readback 9 of 9::
+
+   readback: flow func slow with the inputs switching together: setup 0.597 ns, hold 0.252 ns
+   readback: pass func slow setup    0.5995 ns, flow    0.5990 ns
+   readback: pass func slow hold     0.2519 ns, flow    0.2518 ns
+   readback: pass func fast setup    2.9283 ns, flow    2.9283 ns
+   readback: pass func fast hold     0.0880 ns, flow    0.0880 ns
+   readback: pass shift slow setup    2.1829 ns, flow    2.1824 ns
+   views readback: 9 passed, 0 failed
+
+together with scan-sim (nine chains), xprop-sim on the netlist and the RTL,
+bist-fault-sim (fail bits 9 to 14) and the layout checks (5 of 5, clk skew
+0.219 ns slow). ``make signoff`` exited with status 0.
+
+The strict antenna deck (the kit's antenna deck with diodes counted only on
+the net itself, made with sed outside the repository as before, KLayout, one
+thread, 37 minutes, 5.5 GB) found no violation in its 31 rules on the GDS of
+the build of 75e86fb, whose DEF is the one signed off here.
 
 
 What is open
 ------------
 
-* The views readback misses by 2.5 ps on func setup at the slow corner of the
-  signed-off layout (above); cause not looked for.
 * Seven mutants survive (``mutants.rst``), within the sign-off's bars.
 * 29 compare points of the rtl check rest on random cycles.
 * The ECO stage still reads its constraints before the extracted parasitics,
@@ -373,5 +433,6 @@ What is open
   them. Changing that changes the layout, and was not done.
 * Throughput of whole TTIs sent back to back (design review S8, S9) is 3.90
   and 3.87 coded bits a cycle (``review_traffic.rst``), not fixed.
-* Timing of the block inside the chip was not run, nor the strict antenna
-  deck on the signed-off layout.
+* Timing of the block inside the chip was not run.
+* The strict antenna deck is not one of the scripted checks and was run
+  outside make.

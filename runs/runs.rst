@@ -145,15 +145,25 @@ decisions.
      - +0.088 (sign-off +0.085)
      - 0.098
      - 0 (router); sign-off DRC passed with fill
-     - not measured in the decap check's terms (free row area 1,847,183 um2)
+     - 2,888,115 (cells in rows and macros), 57.0% (54.34% at the floorplan)
+   * - readback against the same delay model, design review S11 case 8b694b7,
+       signed off (``rtl_check_closure.rst``)
+     - ECO, GDS, views, whole sign-off; the same final DEF as 75e86fb
+     - +0.597 (sign-off +0.473)
+     - 0
+     - +0.088 (sign-off +0.085)
+     - 0.098
+     - 0 (router); sign-off DRC passed with fill
+     - 2,888,115 (cells in rows and macros), 57.0% (54.34% at the floorplan)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
 and fast corners. The sign-off's own slack check passed on every row that it ran on.
 
 The area of the routed rows is the router's design area at the ECO stage, over
-the core of 5,066,578 um2; for the last two rows it is the cell area in the
-rows that the decap check reports plus the macros, over the same core. The rows marked rebuilt were built again from the
+the core of 5,066,578 um2; for the rows from commit 30806aa on it is the
+logic cell area in the rows that the decap check reports plus the macros
+(1,587,185 and 1,300,930 um2 on the last two rows), over the same core. The rows marked rebuilt were built again from the
 flow of their commit (9de8fb9 and e42be98) into a clean build folder, to the
 ECO stage, and their ECO reports gave the same setup and hold as the rows, so
 the rebuilt layouts are taken to be those runs. The first route and the first

@@ -440,7 +440,7 @@ the utilization to a ceiling of 63%, derived in scripts/README.rst.
 (every other cell copied, the die one site wider, the top row taken out). It
 ran on the floorplan of this run and, for the spare, decap and clock cases,
 on the routed layout of the main checkout, since this run has none. The
-floorplan check has no self-test. It was run by hand on a copy of the
+floorplan check has no self-test. It was run once on a copy of the
 stitched DEF with the die one site wider and on one without its top row, and
 failed with ``die 2878.56 x 1795.50 um against the frozen 2878.08 x 1795.50
 um`` and ``core 2857.92 x 1769.04 um at (10.08, 11.34) against the frozen
