@@ -417,6 +417,11 @@ together with scan-sim (nine chains), xprop-sim on the netlist and the RTL,
 bist-fault-sim (fail bits 9 to 14) and the layout checks (5 of 5, clk skew
 0.219 ns slow). ``make signoff`` exited with status 0.
 
+Each timing model is written in a run with only its corner loaded. In the
+func models of this build the first clock-to-output value of eg_valid (rising,
+least slew and load) is 1.049 ns fast, 1.548 ns typical and 2.424 ns slow, so
+the fast model does not carry the slow corner's delays.
+
 The strict antenna deck (the kit's antenna deck with diodes counted only on
 the net itself, made with sed outside the repository as before, KLayout, one
 thread, 37 minutes, 5.5 GB) found no violation in its 31 rules on the GDS of
