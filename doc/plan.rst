@@ -584,6 +584,48 @@ because the sign-off's rtl check could not pair its registers
 sign-off's count) and the same
 12,515 flip-flops.
 
+Table indices
+-------------
+
+Synthesis warns (SV-276) at 27 reads that could pass the end of a table whose
+length is not a power of two: 18 in tm_lane (the three-entry descriptor
+tables ``ent_*``, ``hit`` and ``leave``), 6 in tm_ingress with LANES = 3 (the
+per-lane ``slot_valid``, ``abort_hit``, ``in_ready``, ``slot_words``,
+``slot_left``, ``slot_trch``), one in tm_mux (the 30-entry column table
+``col_tab``) and two in tm_tintlv (``acc [0:19]``, ``coef [0:8]``). Past the
+end, RTL simulation reads x and the netlist any value, so RTL and netlist
+would part there. No such read is reachable:
+
+- tm_lane: the descriptor indices (``ord[0..2]``, ``set_idx``, ``ld_idx``,
+  ``cd_idx``) are reset to 0 and loaded only from ``free_idx`` (0, 1 or 2 by
+  its definition), ``ld_target`` (0 or an entry of ``ord``), ``head``
+  (``ord[0]``) and ``ord_next`` (0, an entry of ``ord`` or ``free_idx``). By
+  induction no index is ever 3.
+- tm_ingress: ``hit_lane`` and ``pick_lane`` come from loops over the lanes,
+  so they are below LANES. ``cmd_lane_q`` is loaded only from ``pick_lane``;
+  it has no reset, and is read only in ST_OPEN, which follows its load.
+  ``cur_lane`` is reset to 0 and loaded only from ``hit_lane`` and
+  ``cmd_lane_q``.
+- tm_mux: ``col`` has no reset. It is set to 0 when a frame is sized, before
+  the frame emits its first bit, steps by one and wraps after 29. ``p1_col``
+  copies it with each emitted bit and has no reset either; the value read, ``p2_tab``, is used only
+  behind ``p2_valid``, which follows ``p1_valid``, which says that
+  ``p1_col`` was loaded from ``col``.
+- tm_tintlv: ``row`` is reset to 0, steps only while a run issues and wraps
+  at the run's last row (4, 9 or 19); a run starts from row 0, and the table
+  builder writes only a slot that no queued descriptor needs, so the
+  running slot's row count does not change under it. ``bcount`` is reset to
+  0, set to 0 when a build starts, wraps at 7 in B_TABLE and at 5 in
+  B_SEED, so ``coef[bcount]`` and the write at ``bcount + 1`` stay within
+  ``[0:8]``.
+
+Each argument has an assertion beside the unit's other assertions
+(``ord_range``, ``idx_range``, ``pick_range``, ``lane_range``,
+``open_range``, ``col_range``, ``row_range``, ``bcount_range``), which every
+run of the testbench and every unit case checks; the unit tests' README says
+how each was seen to fail. The assertions change no netlist: synthesis of
+the RTL with them gives the same netlist, byte for byte, as without them.
+
 Floorplan
 ---------
 
