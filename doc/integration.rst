@@ -12,11 +12,11 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-Figures from the layout come from the build of commit 8b694b7, made by
-``make signoff`` from a clean checkout. Its layout is that of commit 75e86fb
-(the same final DEF). The sign-off runs named here are its
-whole sign-off (``trch_mux``) and its power and IR run with the BIST activity
-(``trch_mux_bist``). Each figure is given once below.
+The figures and the hand-off views come from release 1.1 (commit 5e14906,
+signed off), built by ``make signoff`` from a clean checkout. Its layout is
+that of commits 8b694b7 and 75e86fb (the same final DEF). The sign-off runs
+named here are its whole sign-off (``trch_mux``) and its power and IR run
+with the BIST activity (``trch_mux_bist``). Each figure is given once below.
 
 Outline and pins
 ----------------

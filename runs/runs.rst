@@ -155,6 +155,15 @@ decisions.
      - 0.098
      - 0 (router); sign-off DRC passed with fill
      - 2,888,115 (cells in rows and macros), 57.0% (54.34% at the floorplan)
+   * - release 1.1: table-index assertions, 5e14906, signed off with the
+       release run too (``release_1_1.rst``)
+     - clean checkout, ``make signoff``; the same final DEF as 8b694b7
+     - +0.597 (sign-off +0.473)
+     - 0
+     - +0.088 (sign-off +0.085)
+     - 0.098
+     - 0 (router); sign-off DRC passed with fill
+     - 2,888,115 (cells in rows and macros), 57.0% (54.34% at the floorplan)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
