@@ -8,7 +8,7 @@ SHELL := /bin/bash
 BUILD := build
 DESIGN := $(BUILD)/trch_mux
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := constraints/trch_mux.sdc constraints/trch_mux_func.sdc constraints/trch_mux_shift.sdc
+SDC := constraints/trch_mux.sdc constraints/trch_mux_func.sdc constraints/trch_mux_shift.sdc constraints/trch_mux_synth.sdc
 SETTINGS := flow/settings.tcl flow/common.tcl
 LANES ?=
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -33,7 +33,7 @@ endef
 $(eval $(call stamp,1_synth,$(RTL) $(SDC) flow/settings.tcl $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES)))
 synth: $(DESIGN)/1_synth.v
 $(DESIGN)/1_synth.v: $(DESIGN)/1_synth.inputs
-	$(SYNTH) $(SYNTH_SCRIPT) $(DESIGN) constraints/trch_mux_func.sdc "$(LANES)" $(RTL) 2>&1 | tee $(DESIGN)/1_synth.log
+	$(SYNTH) $(SYNTH_SCRIPT) $(DESIGN) constraints/trch_mux_synth.sdc "$(LANES)" $(RTL) 2>&1 | tee $(DESIGN)/1_synth.log
 	@test -s $@
 
 # Layout stages

@@ -63,9 +63,22 @@ set_input_delay {*}$tck_at -min 0.0 [get_ports {scan_in[8]}]
 # Asynchronous resets
 # rst_n reaches the reset synchronizer in func mode and every clk register in shift mode, and jtag_trst_n clears
 # the TAP at any time. No clock launches either, so bound the delay from each pin instead.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n jtag_trst_n}]
-# Without a launching clock there is no hold relation to check.
-set_false_path -hold -from [get_ports {rst_n jtag_trst_n}]
+if {[info exists synthesis] && $synthesis} {
+  # Synthesis only (constraints/trch_mux_synth.sdc): rst_n gets the same 8 ns, written as an input delay of
+  # clk, jtag_trst_n a whole jtag_tck period (its paths through the TAP's clears are no real paths, and
+  # 8 ns there made synthesis work on them), and the scan controls are timed like the other inputs. Synthesis keeps the enable
+  # multiplexer of every register that an exception or an untimed input reaches, and every register's
+  # clear comes from these pins, so with the bounds written as exceptions it infers no clock gate.
+  set_input_delay -clock clk -max [expr {$clk_period - 8.0}] [get_ports rst_n]
+  set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+  set_input_delay -clock jtag_tck -max 0.0 [get_ports jtag_trst_n]
+  set_input_delay -clock jtag_tck -min 0.0 [get_ports jtag_trst_n]
+  set_input_delay -clock clk 0.0 [get_ports {scan_en scan_mode}]
+} else {
+  set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n jtag_trst_n}]
+  # Without a launching clock there is no hold relation to check.
+  set_false_path -hold -from [get_ports {rst_n jtag_trst_n}]
+}
 
 # Crossings from clk to jtag_tck
 # Status flags and the BIST result reach the TAP through synchronizers or as data qualified by a synchronized
