@@ -22,6 +22,7 @@ set_register_policy keep
 set_keep_registers
 
 # Keep the units apart so that every cell name starts with its unit
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 set_keep_hierarchy -in_place {tm_ingress tm_lane tm_tti tm_mux tm_egress tm_mbist tm_tap tm_status}
 
 # Read the design
@@ -34,6 +35,8 @@ read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # Build
 synthesize -stages $out_dir/stages
+# Hints for the equivalence proof: the inferred clock gates, proved as enables (clock_gates: as_enables)
+write_hints $out_dir/hints
 report_results
 report_checks -path_count 20 > $out_dir/synth_paths.rpt
 report_cell_usage -flat > $out_dir/synth_cells.rpt

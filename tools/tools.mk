@@ -28,7 +28,7 @@ EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
     RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # Equivalence of the placed netlist with the RTL, in two proofs
-# $(1) the placed netlist, $(2) a work folder, $(3) the synthesized netlist, $(4) the synthesis stages.
+# $(1) the placed netlist, $(2) a work folder, $(3) the synthesized netlist, $(4) the synthesis hints (with its stages).
 # The RTL is proved against the synthesized netlist with the stages as hints, registers free, and that netlist
 # against the placed one register by register. One proof of the RTL against the placed netlist stayed
 # undecided after 13 minutes, since repair rebuilds logic that the hints do not follow. The scan outputs leave
@@ -59,6 +59,7 @@ define equiv_check
 	  "clock: ['clk', 'jtag_tck']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
+	  "clock_gates: as_enables" \
 	  "hints: ['st']" \
 	  "budget_wall_s: 1200" \
 	  "threads: $(THREADS)" \
@@ -80,6 +81,7 @@ define equiv_check
 	  "clock: ['clk', 'jtag_tck']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
+	  "clock_gates: as_enables" \
 	  "budget_wall_s: 1200" \
 	  "threads: $(THREADS)" \
 	  "report_json: 'report.json'" \
