@@ -83,7 +83,7 @@ bench:
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(DESIGN)/6_stitch.v
-	$(call equiv_check,$(DESIGN)/6_stitch.v,$(DESIGN)/equiv,$(DESIGN)/1_synth.v,$(DESIGN)/stages)
+	$(call equiv_check,$(DESIGN)/6_stitch.v,$(DESIGN)/equiv,$(DESIGN)/1_synth.v,$(DESIGN)/hints)
 
 $(DESIGN)/6_stitch.v: $(DESIGN)/6_stitch.odb
 
