@@ -22,7 +22,7 @@ $(eval $(call backend_stage,8_spares,$(DESIGN)/7_dpl.odb,flow/spares.tcl,,placem
 $(eval $(call backend_stage,9_cts,$(DESIGN)/8_spares.odb,flow/cts.tcl,tools/cts_options.tcl,placement))
 $(eval $(call backend_stage,10_groute,$(DESIGN)/9_cts.odb,flow/groute.tcl,,global))
 $(eval $(call backend_stage,11_route,$(DESIGN)/10_groute.odb,flow/route.tcl,,extracted))
-$(eval $(call backend_stage,12_eco,$(DESIGN)/11_route.odb,flow/eco.tcl,,extracted))
+$(eval $(call backend_stage,12_eco,$(DESIGN)/11_route.odb,flow/eco.tcl,flow/skew_trim.tcl,extracted))
 
 spares: $(DESIGN)/8_spares.odb
 cts: $(DESIGN)/9_cts.odb

@@ -36,6 +36,18 @@ proc read_scenes {} {
   }
 }
 
+# Read the constraints of both modes again, for the scenes that read_scenes defined
+# A set_load or a port budget read after a parasitics file is timed wrongly until the file is read again, so
+# the callers read the parasitics, then the constraints, then the parasitics again.
+proc read_scene_constraints {} {
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    set_mode $mode
+    read_constraints constraints/trch_mux_$mode.sdc
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Print setup and hold slack at each corner
 proc report_corner_slack {label corners} {
   foreach corner $corners {

@@ -18,6 +18,13 @@ set cts_cluster_size 8
 set cts_buffer_distance 160
 set macro_clock_lead 0.5
 set macro_clock_buffer sg13g2_buf_4
+# Skew trim of the ECO stage (flow/skew_trim.tcl): leaves more than this from the centre of the register clocks'
+# spread at the slow corner are sized, for at most so many rounds. 0.11 ns each way leaves room under the 0.25 ns of the layout
+# checks for what the ECO's routing changes.
+set skew_trim_window 0.11
+set skew_trim_rounds 4
+# Then each memory clock lead further than this from macro_clock_lead is trimmed by the size of its buffer.
+set lead_trim_tolerance 0.08
 
 # Timing repair
 set setup_margin 0.05

@@ -13,8 +13,11 @@ set scenes {func_slow func_fast shift_slow shift_fast}
 # Extract the routed design
 # The ECO extracts afresh rather than reading a sign-off run's parasitics, so that a clean checkout builds the
 # same layout.
+# The parasitics are read, then the constraints, then the parasitics again (read_scene_constraints).
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/12_eco_before.spef
+read_spef $build/12_eco_before.spef
+read_scene_constraints
 read_spef $build/12_eco_before.spef
 report_corner_slack "before the ECO" $scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/12_eco_before_electrical.rpt
@@ -36,10 +39,19 @@ foreach inst [$block getInsts] {
 # does not, so capacitance is repaired to 15% inside the limit.
 set eco_cap_margin 15
 global_route -start_incremental
+
+# Trim the clock skew of clk by sizing leaf buffers (flow/skew_trim.tcl)
+source flow/skew_trim.tcl
+set trim [open $build/12_eco_skew_trim.rpt w]
+puts $trim [join [skew_trim func_slow $skew_trim_window $skew_trim_rounds] \n]
+puts $trim [join [lead_trim func_slow $macro_clock_lead $lead_trim_tolerance] \n]
+close $trim
+
 repair_design -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $fixed { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+foreach inst $skew_trim_resized { $inst setPlacementStatus FIRM }
 detailed_placement
 
 # Repair the slew of cells that legalizing moved away from their loads
@@ -74,6 +86,8 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 # Extract and report
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/12_eco.spef
+read_spef $build/12_eco.spef
+read_scene_constraints
 read_spef $build/12_eco.spef
 report_corner_slack "after the ECO" $scenes
 report_macro_clocks $build/12_eco_macro_clock.rpt func_slow

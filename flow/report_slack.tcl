@@ -14,9 +14,12 @@ source $wire_rc
 # The port budgets refer to the register whose clock arrival is nearest the mean, which the constraints choose
 # when they are read. Read before the parasitics, they chose another register than the hand-off SDC, and func
 # setup at the fast corner read 50 ps apart from the views.
+# A set_load read after a parasitics file is timed wrongly until the file is read again, so an extracted stage
+# reads its parasitics once more after the constraints.
 if {$parasitics eq "extracted"} { read_spef $build/$stage.spef }
 read_constraints constraints/trch_mux_$mode.sdc
 set_propagated_clock [all_clocks]
+if {$parasitics eq "extracted"} { read_spef $build/$stage.spef }
 
 # Estimate the parasitics of an unrouted stage
 switch $parasitics {
