@@ -129,12 +129,18 @@ views-readback:
 # the views, and the views are read back.
 SIGNOFF_CONFIG := signoff/trch_mux.toml
 .PHONY: signoff
+# Power over the BIST run, at most 40% below release 1.1's 79.79 mW. The BIST run takes the sign-off's power and
+# ir checks alone (--only), which leave the configuration's goals out, so this bound is held here.
+BIST_POWER_MAX := 47.8
+
 signoff: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record | tee build/signoff.log; \
 	tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/trch_mux_bist \
 	  -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns || status=1; \
+	python3 scripts/check_figure.py build/signoff/trch_mux_bist/report.json power_mw --max $(BIST_POWER_MAX) \
+	  --label "power over the BIST run" || status=1; \
 	for run in trch_mux trch_mux_bist; do \
 	  echo "== ir-views $$run"; \
 	  $(MAKE) --no-print-directory ir-views SIGNOFF_OUT=build/signoff/$$run || { echo "== ir-views FAILED"; status=1; }; \

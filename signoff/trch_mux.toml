@@ -89,6 +89,13 @@ scheme = "qualified"
 from = ["u_tap.clear_mask_q"]
 reason = "the clear mask is stable for many jtag_tck cycles before its toggle, and clk uses it only on a synchronized toggle"
 
+# Power over the workload's burst, at most 64 mW: 21% below release 1.1's 80.94 mW, the aim of the clock gates
+# that synthesis infers. The bound for the BIST run is held by make signoff (BIST_POWER_MAX in backend.mk), since
+# that run takes the power and ir checks alone.
+[[goal]]
+figure = "power_mw"
+max = 64
+
 # Power on the workload's burst, with every lane busy, fed at the chip's TopMetal2 taps
 # Each source is the middle of a supply pin, 10 um inside the die edge on the TopMetal1 strap under the tap.
 # The drop with BIST running takes the bist run and its span instead:
