@@ -36,8 +36,16 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold in both modes
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner, which the flow's nominal extraction
-# does not, so capacitance is repaired to 15% inside the limit.
+# does not, so capacitance and slew are repaired to 15% inside the limit, and setup to eco_setup_margin: on
+# the clock-gated layout the sign-off read a slew 1.5% over the limit on a net of the rst_n tree and shift-mode
+# recovery at rst_n 0.018 ns short, where the flow's own timing read +0.137 ns.
 set eco_cap_margin 15
+# slew_margin alone left one net of the rst_n tree 0.5% over the slow library's 2.507 ns at sign-off, so both
+# modes also get a design-wide transition limit 15% inside it for the repairs.
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition [expr {$eco_slew_limit * (100 - $eco_cap_margin) / 100.0}] [current_design]
+}
 global_route -start_incremental
 
 # Trim the clock skew of clk by sizing leaf buffers (flow/skew_trim.tcl)
@@ -47,8 +55,8 @@ puts $trim [join [skew_trim func_slow $skew_trim_window $skew_trim_rounds] \n]
 puts $trim [join [lead_trim func_slow $macro_clock_lead $lead_trim_tolerance] \n]
 close $trim
 
-repair_design -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $fixed { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 foreach inst $skew_trim_resized { $inst setPlacementStatus FIRM }
@@ -56,7 +64,7 @@ detailed_placement
 
 # Repair the slew of cells that legalizing moved away from their loads
 estimate_parasitics -placement
-repair_design -cap_margin $eco_cap_margin
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin
 detailed_placement
 check_placement -verbose
 filler_placement -prefix FILL_ECO_ $fill_cells
