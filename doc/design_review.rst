@@ -5,7 +5,8 @@ The plan was reviewed before design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review later
 added cases S1 to S6, and a review of the code-block memory in eighths, from
 the requirements, the plan and the interface specification alone, added S7
-to S12. Each row gives the failing case, its severity, the
+to S12. The clock gates that synthesis infers for the load enables brought
+S13 to S18. Each row gives the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see the testbench
 guide); "case" names a generated script in tests/cases.
@@ -242,3 +243,63 @@ guide); "case" names a generated script in tests/cases.
        its last bit is written (as the RTL's record flag does) and that only
        a lane holding three TTIs waits.
      - lane unit runs of the code-block memory in eighths
+   * - S13
+     - Synthesis ties the test input (SCE) of the gates that it infers low,
+       so in scan shift the registers behind them would not clock and their
+       chains would not shift.
+     - high
+     - The scan stage connects every inferred gate's SCE to scan_en and
+       fails on a gate whose SCE is still tied.
+     - the clock tree stage's check that scan_en reaches every SCE pin
+       (13,892 of 13,892); ``make scan-sim`` through all nine chains on the
+       final netlist; the sign-off's gatesim
+   * - S14
+     - Gated registers gain a gate stage of about 0.2 ns that free registers
+       (memory wrappers' outputs, synchronizers, spare flip-flops) do not,
+       and the tree builder balances the two only coarsely: the first routed
+       tree spread the register clocks over 0.413 ns, above the 0.25 ns that
+       the port budgets assume, and memory leads move with it.
+     - high
+     - A skew bound of 0.1 ns and register clock slews of 0.08 ns in the
+       tree, and a skew and lead trim in the ECO stage
+       (``flow/skew_trim.tcl``).
+     - ``make layout-checks`` (clock skew and memory leads at both corners)
+       on the final layout; runs/clock_gating.rst
+   * - S15
+     - Small banks: a gate costs more area than the multiplexers of one or
+       two registers, a gated net of ten registers or fewer may get no tree,
+       and the kit's fanout limit of 8 binds clock nets.
+     - medium
+     - Gates only for enables of four or more registers, at most eight a
+       gate (``-min_bits 4 -max_bits 8``).
+     - the synthesis log (SEQ-011) and ``scripts/enable_banks.py``;
+       sign-off electrical (fanout) and clocks (slew)
+   * - S16
+     - With every register kept for the rtl check, the tool's help says a
+       kept register's enable keeps its multiplexer, so inference might
+       gate nothing.
+     - high
+     - Not the cause: the reset bounds written as exceptions, and rst_n,
+       scan_en and scan_mode without input delays, stopped inference.
+       Synthesis reads ``constraints/trch_mux_synth.sdc``, which writes them
+       as input delays; the register policy stays.
+     - the synthesis log: 1,370 gates for 9,454 bits; the sign-off's equiv
+       and rtl checks, and ``make equiv`` with the gates proved as enables
+   * - S17
+     - The ECO stage read its constraints before the extracted parasitics,
+       and a set_load read after a parasitics file is timed wrongly until
+       the file is read again.
+     - medium
+     - The ECO stage and the slack reports read the parasitics, then the
+       constraints, then the parasitics again.
+     - the views readback against the flow's slack reports; sign-off slack
+   * - S18
+     - Each lane's gate opens on mbist_busy, so over the BIST run every
+       register of a lane clocked and BIST drew 79.8 mW, as much as the
+       workload, while the BIST power aim is 47.8 mW.
+     - medium
+     - None in the RTL: the inferred gates of an idle lane's registers stay
+       shut during BIST.
+     - ``make signoff``'s BIST run and its bound of 47.8 mW
+       (``scripts/check_figure.py``): 39.99 mW on the first layout, 47.87 mW
+       at commit 7c385e3, a miss (runs/clock_gating.rst)

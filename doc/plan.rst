@@ -558,6 +558,35 @@ clocks are asynchronous and cross only through tm_sync and the qualified
 paths above. Port budgets count from the mean clock arrival at the
 registers.
 
+Clock gates of the load enables. Behind the units' gates, synthesis turns
+each enable of four or more registers into clock gates (sg13g2_slgcp_1, at
+most eight registers a gate): about 1,370 gates for about 9,450 of the
+12,515 registers. It reads its own constraint file, which writes the reset
+bounds as input delays, since with them as exceptions it gates nothing. The
+scan stage connects every gate's test input to scan_en, so that scan shift
+clocks every register, and the clock tree stage checks that scan_en reaches
+every SCE pin. The tree then has four kinds of register branch: behind a
+unit's gate and an inferred gate (most lane registers), behind a unit's gate
+alone, behind an inferred gate alone (ingress, the TAP), and free (the
+memory wrappers' output registers, the synchronizers, the spare
+flip-flops). A gate adds about 0.2 ns, and the tree builder balances the
+kinds only coarsely, so the plan is: build the tree with a skew bound of
+0.1 ns and register clock slews of 0.08 ns at most, which keeps the kinds
+within about 0.28 ns of each other on the routed layout; then, in the ECO
+stage on the extracted parasitics, size the leaf buffers and the buffers
+above them that lie more than 0.11 ns from the median register clock at the
+slow corner, holding each resized buffer in place, and put a buffer in front
+of a memory's clock pins where the trim pushed its lead more than 0.08 ns
+above 0.5 ns. The aims are a register skew of at most 0.25 ns at the slow
+corner and memory leads of 0.35 to 0.65 ns, which the layout checks hold on
+the routed design. Each gate's enable is timed against the gate's own clock
+arrival at the slow corner, and its hold at the fast corner, by the flow's
+and the sign-off's timing of the clock gating checks. Over the BIST run the
+units' gates stay open on mbist_busy, but the inferred gates of an idle
+lane's registers stay shut, so BIST clocks the memory wrappers, the
+registers behind the units' gates without an enable of their own and the
+enables that BIST itself moves.
+
 rst_n is asserted asynchronously and released through tm_reset_sync. Its
 minimum length of 16 clk cycles covers the two synchronizer stages, the
 pipelines of every unit (each has a reset on every control register, so one

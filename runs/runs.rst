@@ -165,6 +165,18 @@ decisions.
      - 0 (router); sign-off DRC passed with fill
      - 2,888,115 (cells in rows and macros), 57.0% (54.34% at the floorplan)
 
+   * - clock gates inferred for the load enables, 7c385e3
+       (``clock_gating.rst``)
+     - ECO, GDS, views, whole sign-off: SIGNOFF FAIL on shift recovery
+       (-0.018 ns) and one slew pin
+     - +0.449 (flow, func); sign-off -0.018 (shift recovery)
+     - 0
+     - +0.080 (flow); sign-off +0.070
+     - not read
+     - 0 (router); sign-off DRC passed with fill
+     - about 2,851,900 (the sign-off's cell area of 1.551e6 um2 and the
+       macros), 56.3% (51.82% at the floorplan)
+
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
 and fast corners. The sign-off's own slack check passed on every row that it ran on.
