@@ -428,6 +428,14 @@ build above; not a clean checkout, but ``make`` found every stage current)::
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL trch_mux (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, record
 
+The rest of that ``make signoff`` (93 minutes, exit status 1): the BIST
+run's power and ir checks passed, and its bound failed
+(``FAIL power over the BIST run: power_mw = 47.868, at most 47.8``); the
+static drop was 0.317% on VDD over the workload and 0.264% with BIST; the
+views readback passed 9 of 9 (func slow setup 0.4499 ns against the flow's
+0.4488 ns); scan-sim, xprop-sim on the netlist and the RTL, bist-fault-sim
+and the five layout checks passed.
+
 It failed two checks, both on the rst_n tree that shift mode sends to every
 register: shift-mode recovery at rst_n by 0.018 ns (6 of 1,941 endpoints),
 where the flow's own timing of the ECO read +0.137 ns, and the slew at one
