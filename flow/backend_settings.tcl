@@ -31,7 +31,7 @@ set setup_margin 0.05
 set hold_margin 0.1
 set eco_hold_margin 0.05
 # The ECO repairs setup to this margin, which covers the sign-off's 1.12 times capacitance at the slow corner on
-# long nets such as the rst_n tree (flow/eco.tcl)
+# long nets such as those from rst_n (flow/eco.tcl)
 set eco_setup_margin 0.2
 # The largest max_transition of the slow library's cells, which the ECO repairs 15% inside
 set eco_slew_limit 2.5074

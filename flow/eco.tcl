@@ -37,16 +37,43 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold in both modes
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner, which the flow's nominal extraction
 # does not, so capacitance and slew are repaired to 15% inside the limit, and setup to eco_setup_margin: on
-# the clock-gated layout the sign-off read a slew 1.5% over the limit on a net of the rst_n tree and shift-mode
-# recovery at rst_n 0.018 ns short, where the flow's own timing read +0.137 ns.
+# the clock-gated layout the sign-off read shift-mode recovery at rst_n 0.018 ns short, where the flow's own
+# timing read +0.137 ns.
 set eco_cap_margin 15
-# slew_margin alone left one net of the rst_n tree 0.5% over the slow library's 2.507 ns at sign-off, so both
-# modes also get a design-wide transition limit 15% inside it for the repairs.
+# Both modes also get a design-wide transition limit 15% inside the slow library's largest, for the repairs.
 foreach mode {func shift} {
   set_mode $mode
   set_max_transition [expr {$eco_slew_limit * (100 - $eco_cap_margin) / 100.0}] [current_design]
 }
 global_route -start_incremental
+
+# Repair slew and capacitance on every net, the scan controls' trees too
+# Both modes hold scan_en and scan_mode constant by case analysis, so the timer disables every arc of their
+# buffer trees, gives those nets no slew, and the repairs never see them; the sign-off reads their slews all
+# the same (a sg13g2_buf_1 of the scan_en tree driving 1,757 um of wire read 2.546 ns there against 2.507 ns,
+# where the flow read 0). The repairs of slew and capacitance therefore run with that case analysis lifted,
+# and it is set again, with each mode's value from its constraint file, before the timing repairs.
+proc mode_scan_value {mode} {
+  set text [read [set channel [open constraints/trch_mux_$mode.sdc]]][close $channel]
+  if {![regexp -line {^set scan_value ([01])$} $text - value]} { error "eco: no scan_value in trch_mux_$mode.sdc" }
+  return $value
+}
+proc scan_case {on} {
+  foreach mode {func shift} {
+    set_mode $mode
+    if {$on} {
+      set_case_analysis [mode_scan_value $mode] [get_ports {scan_en scan_mode}]
+    } else {
+      unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+  }
+}
+proc repair_design_all_nets {} {
+  global eco_cap_margin
+  scan_case 0
+  repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin
+  scan_case 1
+}
 
 # Trim the clock skew of clk by sizing leaf buffers (flow/skew_trim.tcl)
 source flow/skew_trim.tcl
@@ -55,7 +82,7 @@ puts $trim [join [skew_trim func_slow $skew_trim_window $skew_trim_rounds] \n]
 puts $trim [join [lead_trim func_slow $macro_clock_lead $lead_trim_tolerance] \n]
 close $trim
 
-repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin
+repair_design_all_nets
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $fixed { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
@@ -64,7 +91,7 @@ detailed_placement
 
 # Repair the slew of cells that legalizing moved away from their loads
 estimate_parasitics -placement
-repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin
+repair_design_all_nets
 detailed_placement
 check_placement -verbose
 filler_placement -prefix FILL_ECO_ $fill_cells
@@ -101,9 +128,14 @@ report_corner_slack "after the ECO" $scenes
 report_macro_clocks $build/12_eco_macro_clock.rpt func_slow
 puts [read [set channel [open $build/12_eco_macro_clock.rpt]]][close $channel]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/12_eco_electrical.rpt
+# and again with the scan controls' case analysis lifted, for their trees
+scan_case 0
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/12_eco_electrical_scan.rpt
+scan_case 1
 
 # Fail on a slew, capacitance or fan-out that the ECO left, once the database is written
 set text [read [set channel [open $build/12_eco_electrical.rpt]]][close $channel]
+append text [read [set channel [open $build/12_eco_electrical_scan.rpt]]][close $channel]
 set violations [regexp -all -line {\(VIOLATED\)$} $text]
 puts "eco: $violations slew, capacitance or fan-out violations left"
 if {$violations} {
