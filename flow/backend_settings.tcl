@@ -38,6 +38,10 @@ set eco_slew_limit 2.5074
 
 # Spare cells
 set spare_pitch 212.0
+# A group is added wherever the grid leaves a cell farther than this from every group, at most this many times
+# (flow/spares.tcl)
+set spare_fill_distance 145.0
+set spare_fill_groups 8
 set spare_masters {
   sg13g2_nand2_2 sg13g2_nand2_2
   sg13g2_nor2_2 sg13g2_nor2_2
