@@ -170,7 +170,9 @@ proc skew_trim_level {scene window rounds leaves label {allow_delay 0}} {
       }
       set others {}
       set input [$driver findITerm A]
-      foreach other [dict get $siblings [[$input getNet] getName]] {
+      # A leaf that got a buffer in front of it in an earlier round has no siblings on its new net
+      set key [[$input getNet] getName]
+      foreach other [expr {[dict exists $siblings $key] ? [dict get $siblings $key] : {}}] {
         if {$other ne $driver} { lappend others $other }
       }
       set best $master
