@@ -68,6 +68,15 @@ foreach inst [lsort [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlo
   }
   if {$chosen eq "NULL"} { error "clock lead: no net early enough for $name" }
 
+  # Note the arrival at the loads already on the chosen net, which the memory's buffer will load
+  set chosen_driver NULL
+  foreach term [$chosen getITerms] { if {[$term isOutputSignal]} { set chosen_driver [$term getInst] } }
+  set siblings [lmap term [$chosen getITerms] {
+    if {[$term isOutputSignal]} continue
+    get_pins [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  }]
+  set sibling_before [lmap pin $siblings { late_arrival $pin slow }]
+
   # Move the clock pins and buffer them off the branch
   foreach term $clock_terms {
     $term disconnect
@@ -78,6 +87,28 @@ foreach inst [lsort [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlo
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins $clock_pins -buffer_name macro_clock_$macro_index \
     -net_name macro_clock_$macro_index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]]
   estimate_parasitics -placement
+
+  # Size the chosen net's driver so that its other loads keep their arrival
+  # Behind a lane's memory gate the chosen net can be a small buffer's, which also drives the memory wrappers'
+  # registers: with the memories' buffers on it, a sg13g2_buf_2 slowed them by up to 0.45 ns on the routed
+  # layout. Of the tree's sizes, the one that brings the other loads nearest their arrival before stands.
+  set driver_master [[$chosen_driver getMaster] getName]
+  if {[lsearch -exact $cts_buffers $driver_master] >= 0} {
+    set best $driver_master
+    set best_error 1e30
+    foreach size $cts_buffers {
+      $chosen_driver swapMaster [[ord::get_db] findMaster $size]
+      set offset 0.0
+      foreach pin $siblings time $sibling_before { set offset [expr {max($offset, abs([late_arrival $pin slow] - $time))}] }
+      if {$offset < $best_error - 0.001} {
+        set best $size
+        set best_error $offset
+      }
+    }
+    $chosen_driver swapMaster [[ord::get_db] findMaster $best]
+    puts [format "clock lead: %s drives the buffer of %s; sized %s to %s, its other loads %.3f ns from their arrival before" \
+      [$chosen_driver getName] $name $driver_master $best $best_error]
+  }
   set after [late_arrival [lindex $clock_pins 0] slow]
   puts $lead_report [format "%-40s %10.3f %10.3f %10.3f %8.3f" $name $before $register_arrival $after \
     [expr {$register_arrival - $after}]]
