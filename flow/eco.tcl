@@ -86,7 +86,24 @@ repair_design_all_nets
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $fixed { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
-foreach inst $skew_trim_resized { $inst setPlacementStatus FIRM }
+# The resized clock buffers stay where they are while legalization moves their neighbours, except where two of
+# them now overlap: the later one of such a pair is left free to move.
+set held {}
+foreach inst $skew_trim_resized {
+  set box [$inst getBBox]
+  set clash 0
+  foreach other $held {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} { set clash 1; break }
+  }
+  if {$clash} {
+    puts "eco: [$inst getName] overlaps the resized [$other getName] and is left free to move"
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
 detailed_placement
 
 # Repair the slew of cells that legalizing moved away from their loads
