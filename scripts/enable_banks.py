@@ -12,9 +12,10 @@ registers and of banks, a histogram of registers per bank, and the largest
 banks with their unit. A register behind a clock gate of the kit
 (sg13g2_slgcp_1, sg13g2_lgcp_1) that synthesis inferred belongs to the bank
 of the gate's enable net (GATE), so the banks of a netlist with inferred
-gates are its enables; the unit gates of the RTL (u_cg.u_cell) are listed
-apart. A register's clock is followed up through buffers and inverters, so the
-netlist may hold a clock tree.
+gates are its enables; the unit gates of the RTL (u_cg.u_cell, and the
+lanes' memory gates u_cg_mem.u_cell) are listed apart. A register's clock is
+followed up through buffers and inverters, so the netlist may hold a clock
+tree.
 
 With --activity (the activity file that the sign-off's power check
 writes, build/signoff/NAME/activity/activity.tcl: toggle rate and duty of
@@ -33,6 +34,7 @@ import sys
 FLOP = re.compile(r"^sg13g2_(s?df\w*|dlh\w*)$")
 MUX = re.compile(r"^sg13g2_mux2_\d+$")
 GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+RTL_GATE = re.compile(r"(^|\.)u_cg(_mem)?\.u_cell$")
 INST = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]\.$:]+|\{[^}]*\}|1'b[01]|)\s*\)")
 
@@ -136,7 +138,7 @@ def main():
         if clock in gates:
             gated += 1
             gate_name, gate_nets = gates[clock]
-            if gate_name.endswith("u_cg.u_cell"):
+            if RTL_GATE.search(gate_name):
                 rtl_gated[gate_name].append(name)
             else:
                 banks[(enable_root(gate_nets.get("GATE")), "gate", "")].append(name)
@@ -162,8 +164,8 @@ def main():
         histogram.append({"from": low, "below": high, "banks": len(inside), "registers": sum(inside)})
 
     print(f"flip-flops {len(flops)}, behind a kit clock gate {gated}")
-    print("behind the RTL's unit gates (u_cg.u_cell, registers with no gate of their own): "
-          + ", ".join(f"{unit_of(k)} {len(v)}" for k, v in sorted(rtl_gated.items())))
+    print("behind the RTL's unit gates (u_cg and u_cg_mem, registers with no gate of their own): "
+          + ", ".join(f"{k.rsplit('.', 1)[0]} {len(v)}" for k, v in sorted(rtl_gated.items())))
     if per_gate:
         gate_sizes = collections.Counter(len(v) for v in per_gate.values())
         print(f"inferred gates {len(per_gate)}, registers a gate: "
