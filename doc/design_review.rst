@@ -6,9 +6,10 @@ plan alone, by working concrete cases through it. A second review later
 added cases S1 to S6, and a review of the code-block memory in eighths, from
 the requirements, the plan and the interface specification alone, added S7
 to S12. The clock gates that synthesis infers for the load enables brought
-S13 to S18. Each row gives the failing case, its severity, the
-fix now in the specification or the reason for none, and the test or run
-that covers it. Bench runs are named by their plusargs (see the testbench
+S13 to S18, and the layout of the clock-gated design S19 to S21. Each row
+gives the failing case, its severity, the fix now in the specification or
+the reason for none, and the test or run that covers it. Bench runs are
+named by their plusargs (see the testbench
 guide); "case" names a generated script in tests/cases.
 
 .. list-table::
@@ -294,12 +295,41 @@ guide); "case" names a generated script in tests/cases.
        constraints, then the parasitics again.
      - the views readback against the flow's slack reports; sign-off slack
    * - S18
-     - Each lane's gate opens on mbist_busy, so over the BIST run every
+     - Each lane's gate opened on mbist_busy, so over the BIST run every
        register of a lane clocked and BIST drew 79.8 mW, as much as the
-       workload, while the BIST power aim is 47.8 mW.
+       workload, while the BIST power aim is 47.8 mW. With the inferred
+       gates alone it drew 47.87 mW at commit 7c385e3, still over the aim.
      - medium
-     - None in the RTL: the inferred gates of an idle lane's registers stay
-       shut during BIST.
+     - A second gate in each lane: the memories and their wrappers behind
+       u_cg_mem, which opens on mbist_busy, and the rest of the lane behind
+       u_cg, fed from it, which does not (design plan, "Clocks, resets and
+       modes").
      - ``make signoff``'s BIST run and its bound of 47.8 mW
-       (``scripts/check_figure.py``): 39.99 mW on the first layout, 47.87 mW
-       at commit 7c385e3, a miss (runs/clock_gating.rst)
+       (``scripts/check_figure.py``); the bench's test=bist and the unit
+       lane benches; runs/clock_gating.rst
+   * - S19
+     - Both modes hold scan_en and scan_mode constant, so the router's timer
+       gives their buffer trees no slew and the repairs never see them,
+       while the sign-off reads those slews: one pin of the scan_en tree at
+       2.546 ns against 2.507 ns.
+     - high
+     - The ECO runs its slew and capacitance repairs with that case analysis
+       lifted, and reports the electrical rules both ways.
+     - the ECO's closing electrical report; the sign-off's electrical check
+   * - S20
+     - Legalization moves a spare group whose grid point falls on a memory
+       to the memory's edge, which left a cell 150.1 um from every group.
+     - medium
+     - The spare stage adds a group wherever a cell lies more than 145 um
+       from every group.
+     - the spare stage's own bound; ``make layout-checks`` (spare distance
+       on the final layout)
+   * - S21
+     - Behind a lane's memory gate, the tree net on which a memory's clock
+       buffer is hung can be a small buffer's that also drives the wrappers'
+       registers, and the memory's buffer slowed those by up to 0.45 ns.
+     - high
+     - The clock tree stage sizes that net's driver so that its other loads
+       keep their arrival.
+     - ``make layout-checks`` (clock skew and memory leads); the clock tree
+       stage's log

@@ -553,7 +553,8 @@ shift both clocks run at 25 MHz with scan_en and scan_mode at 1. Setup
 uncertainty is 0.25 ns and hold uncertainty 50 ps in both modes, with 5% OCV
 derates. Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow
 and fast corners. Each lane, the TTI write path, u_mux, the egress reader and
-u_mbist have their own clock gate, with the test enable on scan_en. The two
+u_mbist have their own clock gate, with the test enable on scan_en; a lane
+has two, described below. The two
 clocks are asynchronous and cross only through tm_sync and the qualified
 paths above. Port budgets count from the mean clock arrival at the
 registers.
@@ -581,11 +582,23 @@ above 0.5 ns. The aims are a register skew of at most 0.25 ns at the slow
 corner and memory leads of 0.35 to 0.65 ns, which the layout checks hold on
 the routed design. Each gate's enable is timed against the gate's own clock
 arrival at the slow corner, and its hold at the fast corner, by the flow's
-and the sign-off's timing of the clock gating checks. Over the BIST run the
-units' gates stay open on mbist_busy, but the inferred gates of an idle
-lane's registers stay shut, so BIST clocks the memory wrappers, the
-registers behind the units' gates without an enable of their own and the
-enables that BIST itself moves.
+and the sign-off's timing of the clock gating checks.
+
+The lanes' gates and BIST. A lane's memories and their wrappers sit behind
+u_cg_mem, whose enable also holds mbist_busy, and the rest of the lane
+behind u_cg, which is fed from u_cg_mem and whose enable is the same without
+mbist_busy. The lane's logic reads nothing of BIST, so over a memory test a
+quiet lane clocks only its two memories and the wrappers' registers: the 50
+read-data and compare registers a lane that have no enable of their own, and
+those behind inferred gates that the test port's enables move. u_cg's
+enable implies u_cg_mem's, so the lane's logic is clocked exactly as before.
+Feeding u_cg from u_cg_mem keeps the memories on the same branch of the tree
+as the lane's registers, so that the clock tree stage finds an early net for
+their lead; the buffer that it hangs there loads that net, and the stage
+sizes the net's driver so that the net's other loads keep their arrival.
+The other units' memory wrappers run on clk, and the TTI write path's, the
+multiplexer's and egress's gates do not open for BIST. BIST also clocks
+u_mbist, the free-running registers and the spare flip-flops.
 
 rst_n is asserted asynchronously and released through tm_reset_sync. Its
 minimum length of 16 clk cycles covers the two synchronizer stages, the

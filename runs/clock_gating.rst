@@ -436,12 +436,13 @@ views readback passed 9 of 9 (func slow setup 0.4499 ns against the flow's
 0.4488 ns); scan-sim, xprop-sim on the netlist and the RTL, bist-fault-sim
 and the five layout checks passed.
 
-It failed two checks, both on the rst_n tree that shift mode sends to every
-register: shift-mode recovery at rst_n by 0.018 ns (6 of 1,941 endpoints),
-where the flow's own timing of the ECO read +0.137 ns, and the slew at one
-pin (``load_slew21728/A``, 2.546 ns against the slow library's 2.507 ns).
-Both are the sign-off's capacitance, 1.12 times the flow's nominal
-extraction at the slow corner, on long nets. Three ECO changes were tried on
+It failed two checks: shift-mode recovery at rst_n by 0.018 ns (6 of 1,941
+endpoints), where the flow's own timing of the ECO read +0.137 ns, and the
+slew at one pin (``load_slew21728/A``, 2.546 ns against the slow library's
+2.507 ns). Both were taken at the time for the sign-off's capacitance, 1.12
+times the flow's nominal extraction at the slow corner, on long nets of the
+rst_n tree. The slew pin was later found on the tree of the scan controls,
+which the flow did not time at all (next section). Three ECO changes were tried on
 the same routed database, each checked with ``signoff run --only
 slack,electrical`` on its own layout:
 
@@ -473,38 +474,206 @@ pin by 0.5%, and has not had a whole sign-off; the third trial's 0.34 ns
 between the flow's and the sign-off's timing of a unit gate's enable is not
 explained.
 
+After the first whole sign-off
+------------------------------
+
+The slew pin. In a session of the router on that layout, the driver of
+``load_slew21728/A`` (``max_length13674``, a sg13g2_buf_1 with 1,757 um of
+wire) showed a slew of 0 at its output and its A to X arc "disabled by
+constant": the net belongs to the buffer tree of scan_en or scan_mode, which
+both modes hold constant by case analysis, so the flow's timer gave the
+whole tree no slew and no repair could see it. With that case analysis
+lifted the same session read 2.13 ns there and 0.335 pF against a 0.300 pF
+limit. The ECO now runs its slew and capacitance repairs with the case
+analysis lifted and sets it again, with each mode's value from its
+constraint file, before the timing repairs; its closing electrical report is
+written both ways (``12_eco_electrical.rpt`` and
+``12_eco_electrical_scan.rpt``) and fails on a violation in either (commit
+a425b78). Rerun on the routed database of the build above, the repair added
+21 buffers on 12 nets and resized two, and ``signoff run --only
+electrical,slack`` on the new layout passed 19 of 19 and 39 of 39 (setup
++0.096 ns, hold +0.070 ns). The third trial's gap between the flow's and
+the sign-off's timing of a unit gate's enable was not looked into further,
+since that trial is not kept.
+
+The BIST aim. Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - result
+   * - 1
+     - the inferred gates alone (the build above)
+     - 47.87 mW over the BIST run, 0.07 mW over the aim
+   * - 2
+     - RTL: a second gate in each lane, u_cg_mem, for the memories and
+       their wrappers, with the old enable; the lane's u_cg without
+       mbist_busy; both fed from clk
+     - not laid out: the clock tree stage found no net early enough for the
+       lanes' memories' clock lead (``clock lead: no net early enough for
+       g_lane[0].u_lane.u_cbmem.u_macro``), since behind their own gate the
+       memories sit on a branch of a few dozen registers whose top is
+       already late
+   * - 3
+     - RTL: as 2, with u_cg fed from u_cg_mem (commit 7aff70e)
+     - 23.60 mW over the BIST run, 52.00 mW over the workload (the layout
+       of commit 4fd2938, below)
+
+Attempt 2 and 3 change the RTL, which redraws the mutants near the edit; the
+sign-off's mutants check on commit 7aff70e caught 26 of 30 and 17 of 20, as
+before, and the survivor in the lane's gate enable (lane 2's quiet flag,
+mutant 97 of the earlier draw) is now mutant 100. The bench (16 of 16), the
+coverage check and the unit lane benches (13 of 13) pass on it.
+
+Attempt 3's first layout spread the register clocks of clk over 0.644 ns
+before the ECO's trim: the 50 registers a lane behind u_cg_mem (the
+wrappers' read data and compare registers) came 0.1 to 0.45 ns after the
+rest. A trace of their clock path showed the clock tree stage had hung both
+memories' clock buffers of lane 1 on a net driven by a sg13g2_buf_2 that also
+drives those registers' branch, whose slew rose to 0.41 ns. The stage now
+sizes that driver so that its other loads keep their arrival (commit
+86c3b53; sg13g2_buf_2 to sg13g2_buf_16 in lane 1, the other loads within
+0.027 ns). The same layout brought three more flow faults to light, each
+fixed in a commit of its own: a spare group pushed aside by a memory left a
+cell 150.1 um from every group, so the spare stage adds groups where needed
+(f109645, one group added); the skew trim stopped on a leaf that had a delay
+buffer put in front of it in an earlier round (3714ed6); and two resized
+clock buffers that both grew overlapped while held in place (ef7dfbc).
+
+Figures of the layout of commit 4fd2938 (``make THREADS=8`` in the working
+build folder, every stage redone since synthesis; the clean-checkout build
+of the same commit is recorded in ``runs/release_1_2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build of 7c385e3
+     - commit 4fd2938
+   * - synthesis: clock gates, registers behind them
+     - 1,370 inferred, 9,454
+     - 1,370 inferred, 9,454 (and one more RTL gate a lane)
+   * - utilization at the floorplan
+     - 51.82%
+     - 51.78%
+   * - register skew of clk, routed, slow / fast
+     - 0.222 / 0.133 ns
+     - 0.224 / 0.099 ns (before the ECO's trim 0.274 ns)
+   * - memory clock lead, slow / fast
+     - 0.447 to 0.607 / 0.190 to 0.258 ns
+     - 0.419 to 0.604 / 0.157 to 0.250 ns
+   * - worst setup / hold slack at an inferred gate's enable
+     - +1.045 / +0.25 ns
+     - +1.08 ns (``u_ingress.clockgate$_91``) / +0.25 ns
+       (``u_tti.clockgate$_110``)
+   * - worst setup / hold slack at the enable of a unit gate (the lanes'
+       u_cg and u_cg_mem, the TTI write path's, the multiplexer's and
+       egress's)
+     - not read
+     - +1.39 ns (``u_egress.u_cg``) / +0.86 ns (``g_lane[0].u_lane.u_cg``)
+   * - spare cells, farthest cell
+     - 1.71%, 142.3 um
+     - 1.72% (127 groups), 141.4 um
+   * - decap
+     - 70.4%
+     - 70.6%
+   * - sign-off slack, electrical, clocks (``--only``)
+     - slack failed (shift recovery), electrical failed (one slew pin)
+     - 39 of 39 (setup +0.760 ns, hold +0.102 ns), 19 of 19, 16 of 16
+   * - power over the workload's burst
+     - 52.65 mW
+     - 52.00 mW
+   * - power over the BIST run
+     - 47.87 mW
+     - 23.60 mW
+
+The gate slacks come, as before, from a session of the router on the ECO's
+database with its extracted parasitics, at the slow corner for setup and
+the fast corner for hold.
+
+Power by class, commit 4fd2938 (mW, ``scripts/power_classes.py`` on the
+sign-off's power check, ``--only power`` with and without the BIST window):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - workload
+     - BIST
+   * - flip-flops
+     - 12,515
+     - 19.29
+     - 4.48
+   * - spare flip-flops
+     - 254
+     - 1.66
+     - 1.66
+   * - clock gates
+     - 1,380
+     - 2.31
+     - 0.29
+   * - clock tree buffers
+     - 3,123
+     - 21.73
+     - 8.92
+   * - other buffers, inverters and delay cells
+     - 22,168
+     - 1.46
+     - 0.50
+   * - memories
+     - 13
+     - 2.49
+     - 7.65
+   * - ties, decap and fill
+     - 245,040
+     - 0.08
+     - 0.08
+   * - other logic
+     - 43,142
+     - 2.99
+     - 0.02
+   * - total
+     - 327,635
+     - 52.00
+     - 23.60
+
+By unit, workload / BIST (mW): lanes 11.42, 12.13, 12.41 / 1.25, 1.32, 1.27;
+ingress 1.54 / 1.64; TTI buffer manager 2.91 / 4.94; multiplexer 0.70 /
+2.47; top 10.54 / 9.88 (its tree of clk 7.64 in both, spare flip-flops
+1.66); u_mbist 0.03 / 0.54. Over BIST a lane now draws about a sixth of
+what it drew at 7c385e3 (7.7 mW); what is left is the tree of clk above the
+units' gates, the free-running registers, the spare flip-flops and the
+memories themselves.
+
 Decisions:
 
-* Inference, not RTL gates: with synthesis's own constraint file, inference
-  gates every bank that the histogram shows worth a gate, and the RTL, the
-  bench and the mutants' draw stay as they are.
+* Inference, not RTL gates, for the load enables: with synthesis's own
+  constraint file, inference gates every bank that the histogram shows worth
+  a gate.
 * Four to eight registers a gate, for the reasons under "Inference".
-* No change of the lanes' gate enable for BIST: the inferred gates alone
-  bring the BIST run under its aim.
+* One RTL change, for BIST: a second gate in each lane for the memories and
+  their wrappers, since the inferred gates alone left the BIST run over its
+  aim; fed from the first so that the memories keep an early net for their
+  lead (attempt 2 above found none).
 * A skew bound and sink slew in the tree, and a trim in the ECO, rather than
   more gates on the free branches: the spread was within each kind of
   branch, not between kinds.
 
 Open:
 
-* Release 1.2 was not cut: it needs ``make signoff`` from a clean checkout
-  and the release run, both passing. The whole sign-off above fails on the
-  two items just described, and the fixed layout has had only the partial
-  checks named.
-* The slew pin on the rst_n tree (0.5% over), and the timing difference of
-  the third trial.
-* The BIST power aim: 47.87 mW against 47.8 mW at 7c385e3.
 * Idle power: not measured (above).
 * Two tie cells stay with no load after the scan stage.
-* The register skew has 0.028 ns of room at the slow corner, and the spare
-  cells' share (1.71%) 0.04 point below its upper bound, since the spare
+* The register skew has 0.026 ns of room at the slow corner, and the spare
+  cells' share (1.72%) 0.03 point below its upper bound, since the spare
   cells stayed while the logic shrank.
 * On the final netlist the repair's buffers split some enables, so
-  ``enable_banks.py`` counts 530 banks there against 497 in the synthesized
+  ``enable_banks.py`` counts more banks there than in the synthesized
   netlist; the histogram above is the synthesized netlist's.
-* runs/signoff.csv stays release 1.1's record: the whole sign-off above
-  (with ``--record``) wrote the clock-gated build's figures into it, and that
-  file was not committed, since the build is not signed off.
+* The third ECO trial's 0.34 ns between the flow's and the sign-off's timing
+  of a unit gate's enable was not explained.
 * The synthesis constraint file differs from the sign-off's on purpose (the
   reset bounds and the scan controls); the sign-off times the netlist with
   the functional and shift constraints.
