@@ -259,3 +259,18 @@ lock,design,bench,coverage,mutants``, 712 s for the mutants) it gave:
      - the former 110; the reason above stands
 
 No bench run was written for 4, 14, 18, 21, 97, 104 and 111.
+
+After the lanes' memory gates
+-----------------------------
+
+Commit 7aff70e gives each lane a second clock gate and moves the enable
+expression of the lane's gate to two instances, so the mutants in that part
+of ``tm_lane.sv`` were drawn anew. ``signoff run signoff/trch_mux.toml
+--only design,bench,coverage,mutants`` on that commit (352 s for the
+mutants) caught 26 of 30 and 17 of 20, as before, with 2 others proved
+equivalent and 1 set aside. The survivors are the seven above: 4, 14, 18,
+21, 104 and 111 keep their numbers, and lane 2's quiet flag, mutant 97 of the
+earlier draw, is now mutant 100 (``tm_lane.sv`` line 557, quiet stuck at 0
+in ``!quiet``, in the enable of the lane's u_cg). It holds u_cg open, which
+costs power, and the reason given for 97 stands; as there, it is not
+proved. No new survivor came with the change.
