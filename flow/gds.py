@@ -110,8 +110,13 @@ if globals().get("fill", "1") == "1":
     # filled over them. Each pass keeps one grid over the whole die, since squares aligned to each free area
     # on their own came closer than 0.42 um where two areas met (MxFil.b). Passes on grids shifted by half a
     # pitch reach the narrow gaps between routes.
+    # The 1 um squares go on grids shifted by a quarter of their pitch in each direction, so that a square also
+    # lands in a gap between routes that is only a little wider than it and its spacing: with half-pitch shifts
+    # alone, one 800 um window of Metal3 over the lanes' busy middle came to 24.89% against the deck's 25%.
     passes = [(3.0, 3.5, (0.0, 0.0)), (2.0, 2.45, (0.0, 0.0)), (2.0, 2.45, (1.225, 1.225))]
     passes += [(1.0, 1.45, origin) for origin in ((0.0, 0.0), (0.725, 0.0), (0.0, 0.725), (0.725, 0.725))]
+    passes += [(1.0, 1.45, (x, y)) for x in (0.0, 0.3625, 0.725, 1.0875) for y in (0.0, 0.3625, 0.725, 1.0875)
+               if x in (0.3625, 1.0875) or y in (0.3625, 1.0875)]
     for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
         keep = drawn(number, in_cells=number != 8).sized(um(0.45))
         if number != 67:
