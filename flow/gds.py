@@ -115,8 +115,10 @@ if globals().get("fill", "1") == "1":
     # alone, one 800 um window of Metal3 over the lanes' busy middle came to 24.89% against the deck's 25%.
     passes = [(3.0, 3.5, (0.0, 0.0)), (2.0, 2.45, (0.0, 0.0)), (2.0, 2.45, (1.225, 1.225))]
     passes += [(1.0, 1.45, origin) for origin in ((0.0, 0.0), (0.725, 0.0), (0.0, 0.725), (0.725, 0.725))]
-    passes += [(1.0, 1.45, (x, y)) for x in (0.0, 0.3625, 0.725, 1.0875) for y in (0.0, 0.3625, 0.725, 1.0875)
-               if x in (0.3625, 1.0875) or y in (0.3625, 1.0875)]
+    # The shifts are rounded to the kit's drawing grid of 5 nm: a quarter of 1.45 um (362.5 nm) put every
+    # square of those grids off it (the deck's metalN_filler_Offgrid).
+    passes += [(1.0, 1.45, (x, y)) for x in (0.0, 0.365, 0.725, 1.085) for y in (0.0, 0.365, 0.725, 1.085)
+               if x in (0.365, 1.085) or y in (0.365, 1.085)]
     for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
         keep = drawn(number, in_cells=number != 8).sized(um(0.45))
         if number != 67:
