@@ -12,11 +12,20 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-The figures and the hand-off views come from release 1.1 (commit 5e14906,
-signed off), built by ``make signoff`` from a clean checkout. Its layout is
-that of commits 8b694b7 and 75e86fb (the same final DEF). The sign-off runs
-named here are its whole sign-off (``trch_mux``) and its power and IR run
-with the BIST activity (``trch_mux_bist``). Each figure is given once below.
+The figures and the hand-off views come from the release 1.2 candidate
+(commit 400c5f6), built by ``make signoff`` from a clean checkout. It is not
+signed off: its whole sign-off failed drc on the metal fill alone
+(runs/release_1_2.rst), and release 1.1 (commit 5e14906) is the last
+signed-off release, whose figures this guide gave before. The sign-off runs named here are its whole
+sign-off (``trch_mux``) and its power and IR run with the BIST activity
+(``trch_mux_bist``). Each figure is given once below.
+
+From release 1.1 (commit 5e14906) to 1.2 the block gates the clocks of its
+load-enable registers and of its lanes' logic over BIST. The pins did not
+change: the same 151 signal pins and two supplies, with the same names,
+directions, layers and rectangles in the LEF abstract, and the same outline.
+The abstract's antenna figures and its obstructions changed with the new
+routing, as did the power, IR, clock latency and timing views given below.
 
 Outline and pins
 ----------------
@@ -115,42 +124,45 @@ uses at 1.25 times its power.
      - share of the 2%
    * - sustained workload (test=workload)
      - trch_mux
-     - 80.94
+     - 52.00
      - VDD
-     - 6.45
-     - 0.537%
-     - 324.3, 324.5
-     - 33.6%
+     - 3.79
+     - 0.316%
+     - 200.2, 257.0
+     - 19.7%
    * - sustained workload (test=workload)
      - trch_mux
-     - 80.94
+     - 52.00
      - VSS
-     - 5.51
-     - 0.459%
-     - 215.8, 1409.5
-     - 28.7%
+     - 3.71
+     - 0.309%
+     - 1779.1, 1553.1
+     - 19.3%
    * - memory BIST (test=bist)
      - trch_mux_bist
-     - 79.79
+     - 23.60
      - VDD
-     - 6.11
-     - 0.510%
-     - 324.3, 324.5
-     - 31.8%
+     - 1.70
+     - 0.141%
+     - 828.2, 756.6
+     - 8.8%
    * - memory BIST (test=bist)
      - trch_mux_bist
-     - 79.79
+     - 23.60
      - VSS
-     - 5.27
-     - 0.439%
-     - 215.8, 1409.5
-     - 27.4%
+     - 1.56
+     - 0.130%
+     - 1812.5, 1372.1
+     - 8.1%
 
-Of the workload's power, 21.73 mW is in the clock network, 2.49 mW in the
-SRAMs and 0.10 mW is leakage. BIST draws about as much as the workload, with
-7.65 mW in the SRAMs. The worst VDD point lies in lane 2 near the south edge,
-and the worst VSS point in lane 0 near the north edge (each at a decap cell;
-the coordinates are those of the cell's origin).
+Of the workload's power, 24.04 mW is in the clock network (the sign-off's
+own split; its tree buffers alone 21.73 mW), 2.49 mW in the SRAMs and
+0.11 mW is leakage; release 1.1 drew 80.94 mW. BIST draws 23.60 mW, 7.65 mW
+of it in the SRAMs (release 1.1: 79.79 mW), since over a memory test only
+the memories, their wrappers and the free-running registers clock. The worst
+VDD point lies near the south-west corner over the workload, and the worst
+VSS point near the north edge east of the lanes (each at a fill or decap
+cell; the coordinates are those of the cell's origin).
 
 ``make ir-views SIGNOFF_OUT=build/signoff/RUN`` writes, for one sign-off
 run, ``trch_mux_ir_ACTIVITY.csv`` with the worst drop of each rail and
@@ -165,9 +177,11 @@ Clocks and resets
 clk and jtag_tck each enter on one Metal2 pin of the north edge and drive
 their own tree inside the block. The two clocks are asynchronous and cross
 only through synchronizers. Your tree must balance against the latency from
-the clock pin to the block's registers given below. For the memories' input
+the clock pin to the block's registers given below. Inside, most registers
+sit behind one to three clock gates (a unit's, a lane's second one and one
+that synthesis inferred), which the latency includes. For the memories' input
 hold, each SRAM's clock arrives before the mean clock of the registers that
-exchange data with it, by 0.49 to 0.59 ns at the slow corner and 0.20 to
+exchange data with it, by 0.42 to 0.60 ns at the slow corner and 0.16 to
 0.25 ns at the fast corner (``make layout-checks`` on this layout).
 
 .. list-table:: Clock latency from the clock pin, func mode, propagated
@@ -181,33 +195,33 @@ exchange data with it, by 0.49 to 0.59 ns at the slow corner and 0.20 to
      - fast min (ns)
      - fast max (ns)
    * - clk
-     - flip-flops, the 252 spare flip-flops among them
-     - 12,658
-     - 1.610
-     - 2.036
-     - 0.698
-     - 0.903
+     - flip-flops, the 254 spare flip-flops among them
+     - 12,660
+     - 2.148
+     - 2.663
+     - 0.949
+     - 1.183
    * - clk
      - SRAM clock pins (A_CLK, B_CLK)
      - 16
-     - 1.180
-     - 1.494
-     - 0.522
-     - 0.690
+     - 1.765
+     - 2.159
+     - 0.786
+     - 0.961
    * - jtag_tck (rising edge)
      - flip-flops
      - 107
-     - 0.519
-     - 0.603
-     - 0.220
-     - 0.257
+     - 0.757
+     - 0.895
+     - 0.328
+     - 0.394
    * - jtag_tck (falling edge)
      - u_tap.tdo_q, u_tap.tdo_en_q
      - 2
-     - 0.533
-     - 0.604
-     - 0.227
-     - 0.261
+     - 0.769
+     - 0.870
+     - 0.337
+     - 0.385
 
 Min is the earliest arrival and max the latest, with the 5% OCV derates and
 the extracted parasitics of the final layout. ``make clock-latency`` measures
@@ -302,7 +316,8 @@ The block has full scan with mux-D scan flip-flops in nine chains, from
 scan_in[n] to scan_out[n]. For shift, drive scan_mode and scan_en to 1 and run
 both clocks at 25 MHz. The eight clk chains shift together on clk while
 jtag_tck rests, and chain 8 shifts on jtag_tck while clk rests. Change the
-inputs and read scan_out while the clocks are low.
+inputs and read scan_out while the clocks are low. scan_en also drives the
+test input of every clock gate, so that in shift every register clocks.
 
 .. list-table::
    :header-rows: 1
@@ -387,9 +402,10 @@ Shift-DR.
 Spare cells and decap
 ---------------------
 
-The block contains 1,386 spare cells in 126 groups on a grid of 14 by 9
-points, 212 um apart, so every logic cell lies within 150 um of a group.
-Each group holds the same 11 cells.
+The block contains 1,397 spare cells in 127 groups: 126 on a grid of 14 by 9
+points, about 200 um apart, and one more (group 90_00) where a memory pushed
+a grid group aside, so every logic cell lies within 150 um of a group. Each
+group holds the same 11 cells.
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +433,9 @@ reset held inactive. A metal-only ECO disconnects the inputs of the spare
 cells that it uses from their tie cells, connects them to the changed logic,
 and reroutes only the changed nets, so the base layers stay as they are.
 
-``make layout-checks`` on this layout reports the spare cells at 1.45% of the
-logic instances, the farthest logic cell 141.9 um from a group, and decap in
-70.2% of the row area that logic leaves free.
+``make layout-checks`` on this layout reports the spare cells at 1.72% of the
+logic instances, the farthest logic cell 141.4 um from a group, and decap in
+70.6% of the row area that logic leaves free.
 
 Hand-off views
 --------------
@@ -499,8 +515,7 @@ fails on a mismatch or on anything that it cannot read:
   flow's own report of the ECO stage within 2 ps. The flow's timer times the
   inputs of a gate that carry one signal as switching together, and the open
   timer one by one, so the comparison is with the flow's figures timed one
-  by one. All eight match. With its own model the flow reads func setup at
-  the slow corner 2.5 ps lower (0.597 ns), from one mux on that path.
+  by one. All eight match.
 
 .. list-table:: Slack of the views in the open timer (ns)
    :header-rows: 1
@@ -511,15 +526,15 @@ fails on a mismatch or on anything that it cannot read:
      - fast setup
      - fast hold
    * - func
-     - 0.600 (flow 0.599, or 0.597 with its own model)
-     - 0.252
+     - 0.872 (flow 0.872)
+     - 0.211
      - 2.928
-     - 0.088
+     - 0.115
    * - shift
-     - 2.183
-     - 0.302
-     - 3.418
-     - 0.102
+     - 1.702
+     - 0.316
+     - 3.406
+     - 0.108
 
 These checks do not cover the following, which remain with the chip:
 

@@ -664,6 +664,9 @@ Decisions:
 
 Open:
 
+* Release 1.2 is not signed off: both clean-checkout builds failed the
+  sign-off's drc on the metal fill alone (``release_1_2.rst``), and the fill
+  of commit c2a4c1b has had no sign-off.
 * Idle power: not measured (above).
 * Two tie cells stay with no load after the scan stage.
 * The register skew has 0.026 ns of room at the slow corner, and the spare

@@ -176,6 +176,18 @@ decisions.
      - 0 (router); sign-off DRC passed with fill
      - about 2,851,900 (the sign-off's cell area of 1.551e6 um2 and the
        macros), 56.3% (51.82% at the floorplan)
+   * - release 1.2: the lanes' memory gates and the layout fixes, 4fd2938
+       and 400c5f6 (``clock_gating.rst``, ``release_1_2.rst``)
+     - clean checkout, ``make signoff``, twice (the same final DEF): SIGNOFF
+       FAIL on drc alone, a Metal3 density window at 4fd2938 and fill off the
+       5 nm grid at 400c5f6; not signed off
+     - +0.872 (sign-off +0.760)
+     - 0
+     - +0.115 (sign-off +0.102, shift)
+     - not read
+     - 0 (router); sign-off drc failed on the fill (``release_1_2.rst``)
+     - about 2,854,800 (the sign-off's cell area of 1,553,878 um2 and the
+       macros), 56.3% (51.78% at the floorplan)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow

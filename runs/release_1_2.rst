@@ -1,0 +1,285 @@
+Release 1.2
+===========
+
+Release 1.2 is **not signed off**. Its candidate was built twice by ``make
+signoff`` from a clean checkout, of commits 4fd2938 and 400c5f6, with the
+same final DEF. Each whole sign-off passed 29 checks and failed drc on the
+metal fill alone, for a different cause each time; no release run was
+started. Release 1.1 (commit 5e14906) stays the last signed-off release.
+
+From release 1.1 (commit 5e14906, ``release_1_1.rst``) to 1.2: clock gating
+of the load-enable registers (``clock_gating.rst``). Synthesis reads its own
+constraint file and turns the enables of four to eight registers into
+clock gates of the kit (1,370 of them for 9,454 registers); the scan stage
+puts their test inputs on scan_en; each lane has a second RTL gate, so that
+BIST clocks only the lanes' memories and their wrappers; the clock tree is
+built with a skew bound and sharp sink slews, the ECO trims the skew and the
+memories' clock leads, and the clock tree stage sizes the tree buffer that a
+memory's clock buffer loads; the ECO repairs the slews of the scan controls'
+trees and reads the parasitics, the constraints and the parasitics again; the
+spare stage adds groups where the grid leaves a cell too far from every
+group; and the fill puts its 1 um squares on quarter-pitch grids.
+
+Build and command lines
+-----------------------
+
+Each build was a clean clone of its commit, with build/ a link to an empty
+folder under /var/cache/trch_mux, and ran::
+
+   make THREADS=8 signoff
+
+The release run (``signoff run signoff/trch_mux.toml --release``) was to
+follow a passing whole sign-off, and did not run.
+
+The first clean build
+---------------------
+
+A clean clone of commit 4fd2938 (before the fill change) in
+``/work/release12``, build/ a link to an empty
+``/var/cache/trch_mux/release12_build``, ran ``make THREADS=8 signoff`` in
+103 minutes (exit status 1). It built the same layout as the working build
+of that commit (the same final DEF, sha256 8af15041...), and the whole
+sign-off with ``--record`` failed one item:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 158 s
+   PASS  bench        16 of 16 items passed, 170 s
+   PASS  crossings    9 of 9 items passed, 230 s
+   PASS  antenna      1 of 1 items passed, 252 s
+   PASS  coverage     3 of 3 items passed, 270 s
+   PASS  grid         7 of 7 items passed, 393 s
+   PASS  placement    3 of 3 items passed, 665 s
+   PASS  electrical   19 of 19 items passed, 839 s
+   PASS  parasitics   3 of 3 items passed, 840 s
+   PASS  slack        39 of 39 items passed, 845 s
+   PASS  corners      12 of 12 items passed, 845 s
+   PASS  power        4 of 4 items passed, 916 s
+   PASS  constrained  19 of 19 items passed, 1199 s
+   PASS  exceptions   3 of 3 items passed, 1199 s
+   PASS  clocks       16 of 16 items passed, 1200 s
+   PASS  sdc          21 of 21 items passed, 1200 s
+   PASS  gatesim      24 of 24 items passed, 1389 s
+   PASS  lvs          13 of 13 items passed, 1539 s
+   PASS  ir           2 of 2 items passed, 1736 s
+   PASS  rtl          7 of 7 items passed, 1846 s
+   PASS  routing      6 of 6 items passed, 2045 s
+   PASS  macros       19 of 19 items passed, 2046 s
+   PASS  mutants      2 of 2 items passed, 2443 s
+   FAIL  drc          3 of 4 items passed, 4364 s
+           fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 800.00) in trch_mux
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 159 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL trch_mux (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, record
+
+The rest of that ``make signoff`` passed: the BIST run's power and ir checks
+(``PASS power over the BIST run: power_mw = 23.604, at most 47.8``), the drop
+maps, the clock latency, the views readback (9 of 9), scan-sim, xprop-sim on
+the netlist and the RTL, bist-fault-sim and the five layout checks. No
+release run was started on it.
+
+The failing window is the 800 um square centred at (1200, 800) um, over the
+lanes' busy middle, whose Metal3 routing covers about 19%. A scan of that
+GDS with KLayout, Metal3 and its fill counted as the deck counts them, gave
+24.89% there. Commit 400c5f6 adds twelve grids of 1 um fill squares, shifted
+by quarter pitches; a GDS of the same DEF made with it gave 25.67% in the
+worst such window found at 50 um steps (Metal2 26.45%). The layout is
+otherwise unchanged, so every other figure of the first build stands for the
+second.
+
+The second clean build
+----------------------
+
+A clean clone of commit 400c5f6 in ``/work/release12b``, build/ a link to
+an empty ``/var/cache/trch_mux/release12b_build``. It built the same final
+DEF (sha256 8af15041...) and a GDS with the new fill. The whole sign-off
+with ``--record``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  structure    6 of 6 items passed, 38 s
+   PASS  equiv        6 of 6 items passed, 169 s
+   PASS  bench        16 of 16 items passed, 190 s
+   PASS  crossings    9 of 9 items passed, 227 s
+   PASS  antenna      1 of 1 items passed, 264 s
+   PASS  parasitics   3 of 3 items passed, 287 s
+   PASS  electrical   19 of 19 items passed, 287 s
+   PASS  slack        39 of 39 items passed, 291 s
+   PASS  corners      12 of 12 items passed, 292 s
+   PASS  placement    3 of 3 items passed, 384 s
+   PASS  grid         7 of 7 items passed, 664 s
+   PASS  constrained  19 of 19 items passed, 750 s
+   PASS  exceptions   3 of 3 items passed, 750 s
+   PASS  clocks       16 of 16 items passed, 751 s
+   PASS  sdc          21 of 21 items passed, 753 s
+   PASS  coverage     3 of 3 items passed, 862 s
+   PASS  power        4 of 4 items passed, 1068 s
+   PASS  lvs          13 of 13 items passed, 1379 s
+   PASS  gatesim      24 of 24 items passed, 1406 s
+   PASS  macros       19 of 19 items passed, 1722 s
+   PASS  ir           2 of 2 items passed, 1887 s
+   PASS  routing      6 of 6 items passed, 1933 s
+   PASS  mutants      2 of 2 items passed, 2401 s
+   PASS  rtl          7 of 7 items passed, 2591 s
+   FAIL  drc          3 of 8 items passed, 4477 s
+           fail rule/metal1_filler_Offgrid: 8896 of '3.1 metal1_filler_Offgrid: metal1_filler layer is Offgrid (All features are on a drawing grid of 5 nm)' at (2635.74, 1731.30) in trch_mux, (2635.74, 1
+           fail rule/metal2_filler_Offgrid: 138480 of '3.1 metal2_filler_Offgrid: metal2_filler layer is Offgrid (All features are on a drawing grid of 5 nm)' at (2775.66, 1783.50) in trch_mux, (2775.66,
+           fail rule/metal3_filler_Offgrid: 106616 of '3.1 metal3_filler_Offgrid: metal3_filler layer is Offgrid (All features are on a drawing grid of 5 nm)' at (2843.81, 1764.65) in trch_mux, (2843.81,
+           fail rule/metal4_filler_Offgrid: 124648 of '3.1 metal4_filler_Offgrid: metal4_filler layer is Offgrid (All features are on a drawing grid of 5 nm)' at (2775.66, 1783.50) in trch_mux, (2775.66,
+           fail rule/metal5_filler_Offgrid: 188480 of '3.1 metal5_filler_Offgrid: metal5_filler layer is Offgrid (All features are on a drawing grid of 5 nm)' at (2843.81, 1764.65) in trch_mux, (2843.81,
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 159 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL trch_mux (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, record
+
+The density window now passes, and all 862 rules but the five off-grid ones
+pass. The twelve new fill grids were shifted by 0.3625 and 1.0875 um, which
+the fill script rounds to whole nanometres that are not multiples of the
+kit's 5 nm drawing grid: 8,896 to 188,480 markers a metal layer. Commit
+c2a4c1b shifts them by 0.365 and 1.085 um instead. A KLayout script outside make read the GDS that this commit makes from the same DEF: 0 of its 1,526,889 fill shapes off the 5 nm grid (on the GDS of 400c5f6 it found 141,780), and Metal3 and its fill at 25.72% in the worst 800 um window of those it scanned over the lanes' middle (Metal2 26.48%).
+
+The rest of that ``make signoff`` ran on when this record was written: the
+BIST run's power and ir checks passed (``PASS power over the BIST run:
+power_mw = 23.604, at most 47.8``), the drop maps gave the same figures as
+the first build (0.316% VDD over the workload, 0.141% with BIST), and the
+views readback, scan-sim, the four-state runs, bist-fault-sim and the layout
+checks had not finished; they are not recorded for this build.
+
+Figures of the candidate
+------------------------
+
+From the whole sign-off of the first clean build (``trch_mux``), its BIST run
+(``trch_mux_bist``) and the project's checks of that build; the second
+build has the same layout, and its sign-off gave the same timing, power and
+drop figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - run
+   * - setup, slow corner, both modes
+     - at least 0
+     - +0.760 ns (func), +1.596 ns (shift)
+     - sign-off slack
+   * - hold, slow and fast corners, both modes
+     - at least 0
+     - +0.102 ns (shift, fast), +0.122 ns (func, fast)
+     - sign-off slack
+   * - clock skew among the registers of clk
+     - at most 0.25 ns
+     - 0.224 ns slow, 0.099 ns fast; port skew 0.105 ns slow
+     - ``make layout-checks``, sign-off clocks
+   * - memory clock lead
+     - 0.35 to 0.65 ns slow, above 0 fast
+     - 0.419 to 0.604 ns slow, 0.157 to 0.250 ns fast
+     - ``make layout-checks``
+   * - power over the workload's burst
+     - at most 64 mW (goal)
+     - 52.00 mW (release 1.1: 80.94 mW)
+     - sign-off power and goals
+   * - power over the BIST run
+     - at most 47.8 mW (``make signoff``'s bound)
+     - 23.60 mW (release 1.1: 79.79 mW)
+     - BIST run of ``make signoff``
+   * - static IR drop, workload
+     - at most 1.6% a rail
+     - 0.316% VDD (3.79 mV), 0.309% VSS
+     - sign-off ir, ``make ir-views``
+   * - static IR drop, BIST
+     - at most 1.6% a rail
+     - 0.141% VDD (1.70 mV), 0.130% VSS
+     - BIST run of ``make signoff``
+   * - spare cells
+     - 1.5% +- 0.25 point, every cell within 150 um
+     - 1.72% (1,397 cells in 127 groups), farthest cell 141.4 um
+     - ``make layout-checks``
+   * - decap
+     - at least 60% of the free row area
+     - 70.6%
+     - ``make layout-checks``
+   * - coded bits a cycle, sustained workload
+     - at least 5.4
+     - 5.50
+     - sign-off goals
+   * - egress latency
+     - at most 7 cycles
+     - 7
+     - sign-off goals
+   * - die area
+     - at most 5,167,600 um2
+     - 5,167,593 um2 (2,878.08 x 1,795.50 um)
+     - sign-off goals
+   * - utilization
+     - at most 63% at the floorplan
+     - 51.78% at the floorplan, 56.3% in the final layout
+     - ``make layout-checks``, sign-off
+   * - logic cells
+     - at most 93,000 (estimate about 31,000)
+     - 63,147 (65,860 from synthesis with buffers and ties)
+     - sign-off size
+   * - scan chains
+     - every chain shifts on the final netlist
+     - nine chains pass (six of 1,551, two of 1,550 and one of 109
+       flip-flops)
+     - ``make scan-sim``
+   * - gate-level simulation
+     - every bench run on the netlist
+     - 24 of 24
+     - sign-off gatesim
+   * - DRC with fill
+     - no violation, density met
+     - failed: see above
+     - sign-off drc
+   * - LVS
+     - no fault
+     - 0 opens, 0 shorts, 0 faults at the memories' edges
+     - sign-off lvs
+   * - antennas
+     - no violation
+     - 0 nets; the kit's antenna deck with diodes counted only on their own
+       net: 31 rules, 0 markers (KLayout, 35 minutes, on the GDS of the
+       working build of 4fd2938, the same DEF; fill carries no antenna)
+     - sign-off antenna, outside ``make``
+   * - mutants
+     - at least 85% and 70%
+     - 26 of 30 (86.7%), 17 of 20 in control logic (85%)
+     - sign-off mutants
+   * - coverage
+     - at least 90% lines and branches
+     - 96.96% and 94.58%
+     - sign-off coverage
+   * - equivalence with the RTL
+     - proved
+     - equiv 6 of 6; rtl 7 of 7 (27 of 40,358 compare points on random
+       cycles)
+     - sign-off equiv and rtl
+   * - views readback
+     - every view read back
+     - 9 of 9; func slow setup 0.8719 ns in the open timer against the
+       flow's 0.8715 ns
+     - ``make views-readback``
+
+Not run
+-------
+
+* A whole sign-off of the fill with shifts on the 5 nm grid, and the release
+  run.
+* Timing of the block inside the chip: the chip does not exist here.
+* An idle stretch of power: no run of the locked bench bounds one.
