@@ -12,11 +12,10 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-The figures and the hand-off views come from the release 1.2 candidate
-(commit 400c5f6), built by ``make signoff`` from a clean checkout. It is not
-signed off: its whole sign-off failed drc on the metal fill alone
-(runs/release_1_2.rst), and release 1.1 (commit 5e14906) is the last
-signed-off release, whose figures this guide gave before. The sign-off runs named here are its whole
+The figures and the hand-off views come from release 1.2 (commit 417dfbc),
+built by ``make signoff`` from a clean checkout and signed off: the whole
+sign-off and the release run on that build both ended in SIGNOFF PASS
+(runs/release_1_2.rst). The sign-off runs named here are its whole
 sign-off (``trch_mux``) and its power and IR run with the BIST activity
 (``trch_mux_bist``). Each figure is given once below.
 

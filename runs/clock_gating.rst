@@ -7,8 +7,11 @@ multiplexer, egress and BIST), and behind them 9,865 of the 12,780 registers
 (spare flip-flops included) are load-enable registers that recirculate their
 value through a multiplexer and take every clock edge while their unit's gate
 is open. This change lets synthesis turn those enables into clock gates of the
-kit (sg13g2_slgcp_1, with its test input on scan_en). The RTL, the bench and
-its cases are unchanged.
+kit (sg13g2_slgcp_1, with its test input on scan_en), and, for the BIST
+run's power, gives each lane's memories and their wrappers a gate of their
+own in the RTL (attempt 3 below). The bench and its cases are unchanged.
+Release 1.2 (commit 417dfbc, ``release_1_2.rst``) carries this change and is
+signed off.
 
 The figures below name their runs. "Release 1.1" is the clean-checkout build
 of commit 5e14906 (``runs/release_1_1.rst``); the power figures are the
@@ -664,9 +667,6 @@ Decisions:
 
 Open:
 
-* Release 1.2 is not signed off: both clean-checkout builds failed the
-  sign-off's drc on the metal fill alone (``release_1_2.rst``), and the fill
-  of commit c2a4c1b has had no sign-off.
 * Idle power: not measured (above).
 * Two tie cells stay with no load after the scan stage.
 * The register skew has 0.026 ns of room at the slow corner, and the spare

@@ -188,6 +188,16 @@ decisions.
      - 0 (router); sign-off drc failed on the fill (``release_1_2.rst``)
      - about 2,854,800 (the sign-off's cell area of 1,553,878 um2 and the
        macros), 56.3% (51.78% at the floorplan)
+   * - release 1.2: fill grids on the 5 nm grid, 417dfbc (includes
+       c2a4c1b), signed off with the release run too (``release_1_2.rst``)
+     - clean checkout, ``make signoff``; the same final DEF as 4fd2938
+     - +0.872 (sign-off +0.760)
+     - 0
+     - +0.115 (sign-off +0.102, shift)
+     - not read
+     - 0 (router); sign-off drc passed with fill
+     - about 2,854,800 (the sign-off's cell area of 1,553,878 um2 and the
+       macros), 56.3% (51.78% at the floorplan)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow

@@ -5,16 +5,16 @@ trch_mux,bench_burst_end_ns,91171
 trch_mux,bench_burst_start_ns,10905
 trch_mux,bench_coded_bits_per_cycle,5.5
 trch_mux,bench_egress_latency_cycles,7
-trch_mux,cell_area_um2,1.58718e+06
+trch_mux,cell_area_um2,1.55388e+06
 trch_mux,core_area_um2,5.06658e+06
 trch_mux,die_area_um2,5.16759e+06
-trch_mux,excepted_endpoints,4264
+trch_mux,excepted_endpoints,4270
 trch_mux,exceptions,9
-trch_mux,hold_slack_ns,0.085306
+trch_mux,hold_slack_ns,0.101702
 trch_mux,max_delays_ns,8
 trch_mux,period_ns,8.138
-trch_mux,power_mw,80.9364
-trch_mux,setup_slack_ns,0.473315
-trch_mux,synth_cells,84325
-trch_mux,timed_endpoints,43263
-trch_mux,wire_length_um,5.3797e+06
+trch_mux,power_mw,51.9997
+trch_mux,setup_slack_ns,0.760235
+trch_mux,synth_cells,65860
+trch_mux,timed_endpoints,45747
+trch_mux,wire_length_um,5.02883e+06
