@@ -238,9 +238,8 @@ the candidate gave the same figures, the drc check aside.
    * - antennas
      - no violation
      - 0 nets; the kit's antenna deck with diodes counted only on their own
-       net: 31 rules, 0 markers (KLayout, 35 minutes, outside make, on the
-       GDS of the working build of 4fd2938, the same DEF; not run on the
-       release build's GDS, whose fill is not routing)
+       net: 31 rules, 0 markers (KLayout, one thread, 32 minutes, outside
+       make, on the release build's GDS)
      - sign-off antenna, outside ``make``
    * - mutants
      - at least 85% and 70%
@@ -415,10 +414,10 @@ release run was started on it.
 Not run
 -------
 
-* The kit's strict antenna deck (it counts a diode only on its own net):
-  outside ``make``, on the GDS of the working build of 4fd2938, which has the
-  same DEF as the release build, with 0 markers; not on the release build's
-  GDS.
+* The kit's strict antenna deck (it counts a diode only on its own net) is
+  not one of the project's scripted checks: it ran outside ``make``, made as
+  ``signoff help closing`` shows into a folder outside the repository, on the
+  release build's GDS, and found 0 markers in its 31 rules.
 * Timing of the block inside the chip: the chip does not exist here.
 * The kit's extra DRC rules ran in the whole sign-off and were left out by the
   release run, whose note says so.
