@@ -410,14 +410,18 @@ the drop maps with the first build's figures (0.316% VDD over the workload,
 on the netlist and the RTL, bist-fault-sim and the five layout checks. No
 release run was started on it.
 
+Run outside make
+----------------
+
+The kit's strict antenna deck (it counts a diode only on its own net) is not
+one of the project's scripted checks: it was made as ``signoff help closing``
+shows, into a folder outside the repository, and run with KLayout on the
+release build's GDS (one thread, 32 minutes). It found 0 markers in its 31
+rules.
 
 Not run
 -------
 
-* The kit's strict antenna deck (it counts a diode only on its own net) is
-  not one of the project's scripted checks: it ran outside ``make``, made as
-  ``signoff help closing`` shows into a folder outside the repository, on the
-  release build's GDS, and found 0 markers in its 31 rules.
 * Timing of the block inside the chip: the chip does not exist here.
 * The kit's extra DRC rules ran in the whole sign-off and were left out by the
   release run, whose note says so.
