@@ -103,3 +103,43 @@ endef
 check-tools:
 	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
 	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Metal-only ECO: the patch mapped onto the spare cells' gate types, for a clock of this period between its ports
+ECO_MAP := $(SYNTH) tools/eco_map.tcl
+ECO1_MAP_PERIOD := 2.0
+
+# Equivalence job of two netlists, register by register in functional mode
+# $(1) the golden netlist, $(2) the candidate, $(3) a work folder. The scan output leaves both designs.
+define eco_job
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	$(call drop_scan_out,$(1),$(3)/in/golden.v)
+	$(call drop_scan_out,$(2),$(3)/in/candidate.v)
+	printf '%s\n' \
+	  "input_paths: ['in/golden.v', 'in/candidate.v']" \
+	  "verilog_design1_top: 'trch_mux'" \
+	  "verilog_design2_top: 'trch_mux'" \
+	  "liberty_files: $(equiv_libs)" \
+	  "registers: paired" \
+	  "clock: ['clk', 'jtag_tck']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "clock_gates: as_enables" \
+	  "budget_wall_s: 1200" \
+	  "threads: $(THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equiv.log'" > $(3)/job.yaml
+endef
+
+# Registers that differ between two syntheses: exit 1 (some differ) is the expected answer, 0 a patch with no
+# effect, and anything else a comparison that did not end
+define eco_compare
+	$(call eco_job,$(1),$(2),$(3))
+	cd $$(realpath $(3)) && { $(EQUIV) --config job.yaml; status=$$?; test $$status -le 1; }
+endef
+
+# Proof that the ECO's netlist equals the patched synthesis
+define eco_prove
+	$(call eco_job,$(1),$(2),$(3))
+	cd $$(realpath $(3)) && $(EQUIV) --config job.yaml
+endef
