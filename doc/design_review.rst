@@ -6,11 +6,15 @@ plan alone, by working concrete cases through it. A second review later
 added cases S1 to S6, and a review of the code-block memory in eighths, from
 the requirements, the plan and the interface specification alone, added S7
 to S12. The clock gates that synthesis infers for the load enables brought
-S13 to S18, and the layout of the clock-gated design S19 to S21. Each row
-gives the failing case, its severity, the fix now in the specification or
-the reason for none, and the test or run that covers it. Bench runs are
-named by their plusargs (see the testbench
-guide); "case" names a generated script in tests/cases.
+S13 to S18, and the layout of the clock-gated design S19 to S21. The first
+metal-only ECO, which makes ingress choose among free lanes by load on
+release 1.2's routed database, was reviewed from its plan and the interface
+specification of release 1.2 and added E1 to E5. Each row gives the failing
+case, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it. Bench runs are named by their plusargs
+(see the testbench guide); "case" names a generated script in tests/cases.
+The rows E1 to E5 name the runs that will cover them on the ECO's patched
+RTL and layout, and none of those runs has been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +206,10 @@ guide); "case" names a generated script in tests/cases.
        the other lanes run dry. The review's cycle model gave 4.00 coded
        bits a cycle.
      - medium
-     - Not fixed. Choosing the working lane that holds the fewest TTIs, and
-       holding the last word only when no lane would be free, gave 5.81 in
-       the same model.
+     - Not fixed in release 1.2. Choosing the working lane that holds the
+       fewest TTIs, and holding the last word only when no lane would be
+       free, gave 5.81 in the same model. The first metal-only ECO chooses
+       the lane by load and keeps the hold (E1 to E4).
      - case review_s8 of ``make review-traffic``: 3.90 coded bits a cycle
        on the RTL, lane 0 busy 98.9% of the window and lanes 1 and 2 50.9%
        (runs/review_traffic.rst)
@@ -333,3 +338,75 @@ guide); "case" names a generated script in tests/cases.
        keep their arrival.
      - ``make layout-checks`` (clock skew and memory leads); the clock tree
        stage's log
+   * - E1
+     - Whole TTIs sent back to back, with the lane chosen by descriptor
+       count alone. A convolutional TTI (K = 164) goes to idle lane 0, a
+       384 kbps turbo TTI (one block of K = 4,224, which fills the code-block
+       memory for about 6,300 cycles) to idle lane 1, and another
+       convolutional TTI to lane 2. The fourth TTI goes to lane 0, and the
+       fifth then finds counts of 2, 1 and 1 and goes to lane 1. There it
+       waits with ingress until about cycle 6,500, while lanes 0 and 2 are
+       idle from about cycle 500 (some 12,500 idle lane-cycles). Release 1.2
+       sends the fifth TTI to lane 0 and stalls for about 70 cycles.
+     - medium
+     - When no lane is idle, a lane with no free eighth in its code-block
+       memory ranks after every lane with one. Lanes of the same rank are
+       then ordered by the descriptors that they hold (ord_count), fewest
+       first.
+     - a case of this mix in ``make review-traffic`` (tests/review), run on
+       the patched RTL, with its coded bits a cycle recorded in
+       runs/review_traffic.rst against the figure of release 1.2
+   * - E2
+     - Turbo blocks above K = 4,096 sent one TTI at a time (S9). Every lane
+       that is not idle holds one TTI, so the counts tie at 1, 1 and 1, and
+       taking the lowest of equal lanes is the same as release 1.2's choice
+       of the lowest free lane. The lanes share the TTIs 4, 2 and 2, and the
+       figure stays at 3.87.
+     - medium
+     - Among lanes equal on both keys the choice rotates, starting from the
+       lane after the last one chosen. cmd_lane_q already holds that lane,
+       so no flip-flop is added.
+     - case review_s9 of ``make review-traffic`` on the patched RTL, with its
+       figure recorded in runs/review_traffic.rst
+   * - E3
+     - The choice changes no data and no flag on the S8 traffic or the
+       workload. Release 1.2 passes S8 at 3.90, a figure below its goal
+       fails no run, and STATUS is compared under a mask that leaves out
+       lane_busy. A mutant that reverses a comparison or ignores the counts
+       would pass every run.
+     - medium
+     - The S8 traffic joins an existing bench run as a second measured phase
+       (FIGURE back_to_back_coded_bits_per_cycle), and the run fails below
+       5.4 coded bits a cycle. A record in which only the choice among equal
+       lanes decides which lane_busy bit is still set when STATUS is read
+       compares those bits with the model.
+     - the back-to-back phase and the lane_busy record of the patched bench,
+       and the mutants check of the sign-off configuration trch_mux_eco1
+   * - E4
+     - The ECO's plan said that a held last word goes in once the lane's
+       oldest TTI has been coded, and gave a full code-block memory as the
+       cause of S8. The hold ends once the lane holds fewer than three
+       descriptors, so a TTI closed with tti_late ends it too (S11). In S8
+       lane 0 is stopped by the three-descriptor hold with six of its eight
+       eighths in use, not by a full memory.
+     - low
+     - The design plan now gives the hold's release as the lane holding
+       fewer than three TTIs, because its oldest has been coded or one of
+       its TTIs was closed. S8 and S11 above give the hold as the cause and
+       the release as it is.
+     - case review_s11 of ``make review-traffic`` on the patched RTL
+   * - E5
+     - The new nets run up to a few hundred micrometres to minimum-size
+       spare inputs. Release 1.2 mends antennas by inserting diodes, and a
+       diode is a cell, which a metal-only change must not add.
+     - low
+     - Antennas on the new nets are mended by a layer change near the input
+       pins, with no diode.
+     - the sign-off's antenna check of trch_mux_eco1, and the kit's strict
+       antenna deck on the ECO's GDS, recorded in runs/eco_1.rst
+
+Note that the ECO's [frozen] start and its GDS compare are release 1.2's
+database and GDS as make rebuilds them. Three clean builds of release 1.2
+gave the same final DEF (runs/release_1_2.rst). The spare check counts only
+the spares that the ECO left unused, by their connections and not by their
+names.

@@ -240,7 +240,9 @@ coded. While three are held the loader keeps back the last word of the
 youngest (hold_last), because a lane that took that word would be reported
 as having taken its last block without room for another descriptor, and
 ingress would refuse the next TTI with no_lane. The word goes in as soon as
-the oldest TTI has been coded.
+the lane holds fewer than three descriptors, because its oldest TTI has been
+coded or one of its TTIs has been closed. A TTI that is closed with tti_late
+at its first frame build therefore ends the hold as well.
 
 On abort the lane drops every trace of that TrCH's TTI wherever it is
 (loader, queued blocks, encoder, rate matcher, packer), writes none of its

@@ -204,8 +204,9 @@ What was not done
 * Mutant 111 was shown on a hand-made copy with the change on every lane,
   and mutant 104 on copies with the change on one loop index each. Which copy
   the sign-off's draw is was judged from its verdicts, not read from it.
-* One mutants run stopped with ``No space left on device`` in ``/tmp`` while
-  the bench compiled, and was repeated with ``TMPDIR`` in the build folder.
+* One mutants run stopped with ``No space left on device`` in the system's
+  temporary folder while the bench compiled, and was repeated with
+  ``TMPDIR`` in the build folder.
 * The four-state simulator ran only the changed lanes run
   (``build/four_state/lanes.log``, BENCH PASS, 80,672 clk cycles). The
   testbench source did not change, and the other runs were not repeated

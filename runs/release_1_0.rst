@@ -10,10 +10,9 @@ the rtl check (see below and ``closure_signoff.rst``).
 Build
 -----
 
-``make signoff`` ran in a clean clone of commit 10d9da4 with build/ a link
-to an empty folder (``/work/release2``, build under
-``/var/cache/trch_mux/release2_build``), at THREADS = 8. It built the
-synthesis, layout, GDS with fill and views, then ran the whole sign-off with
+``make signoff`` ran in a clean clone of commit 10d9da4, with build/ a link
+to an empty folder, at THREADS = 8. It built the synthesis, layout, GDS with
+fill and views, then ran the whole sign-off with
 ``--record``, the sign-off's power and ir checks with the BIST run's
 activity, the drop maps, the views readback and the project's own checks.
 The release run then ran in the same clone, updated to commit 40da035, with

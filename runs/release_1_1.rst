@@ -18,8 +18,7 @@ readback, the bench's egress check and the review traffic grew (see
 Build and command lines
 -----------------------
 
-A clean clone of commit 5e14906 in ``/work/release11`` with build/ a link to
-an empty folder (``/var/cache/trch_mux/release11_build``)::
+A clean clone of commit 5e14906, with build/ a link to an empty folder::
 
    make THREADS=8 signoff
    signoff run signoff/trch_mux.toml --release -j 8 --out build/signoff/trch_mux_release

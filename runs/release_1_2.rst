@@ -25,8 +25,7 @@ quarter pitch, rounded to the kit's 5 nm drawing grid.
 Build and command lines
 -----------------------
 
-A clean clone of commit 417dfbc in ``/work/release12c`` with build/ a link to
-an empty folder (``/var/cache/trch_mux/release12c_build``)::
+A clean clone of commit 417dfbc, with build/ a link to an empty folder::
 
    make THREADS=8 signoff
    signoff run signoff/trch_mux.toml --release -j 8 --out build/signoff/trch_mux_release
@@ -280,12 +279,11 @@ failed the whole sign-off's drc check on the metal fill alone.
 The first clean build
 ~~~~~~~~~~~~~~~~~~~~~
 
-A clean clone of commit 4fd2938 (before the fill change) in
-``/work/release12``, build/ a link to an empty
-``/var/cache/trch_mux/release12_build``, ran ``make THREADS=8 signoff`` in
-103 minutes (exit status 1). It built the same layout as the working build
-of that commit (the same final DEF, sha256 8af15041...), and the whole
-sign-off with ``--record`` failed one item:
+A clean clone of commit 4fd2938 (before the fill change), with build/ a
+link to an empty folder, ran ``make THREADS=8 signoff`` in 103 minutes (exit
+status 1). It built the same layout as the working build of that commit
+(the same final DEF, sha256 8af15041...), and the whole sign-off with
+``--record`` failed one item:
 
 .. code-block:: text
 
@@ -344,9 +342,9 @@ second.
 The second clean build
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A clean clone of commit 400c5f6 in ``/work/release12b``, build/ a link to
-an empty ``/var/cache/trch_mux/release12b_build``. It built the same final
-DEF (sha256 8af15041...) and a GDS with the new fill. The whole sign-off
+The second build ran in a clean clone of commit 400c5f6, with build/ a
+link to an empty folder. It built the same final DEF (sha256 8af15041...)
+and a GDS with the new fill. The whole sign-off
 with ``--record``:
 
 .. code-block:: text

@@ -154,9 +154,9 @@ again on one endpoint (u_ingress.head_good) with the same required time, a
 path from the ingress ports. The flow's slack reports read the constraints
 before the extracted parasitics, so ``at_mean_arrival`` chose its register
 without them, while the views' SDC was written with the parasitics loaded.
-A copy of the report script (in /tmp, not committed) that reads the SPEF first
-gave 2.9327 ns, equal to the readback, and 0.5623 ns at the slow corner
-against the readback's 0.5626 ns. Commit 4b6556c makes the flow's report read
+A copy of the report script (outside the repository, not committed) that
+reads the SPEF first gave 2.9327 ns, equal to the readback, and 0.5623 ns
+at the slow corner against the readback's 0.5626 ns. Commit 4b6556c makes the flow's report read
 the parasitics first; it changes no layout. ``make views-readback`` on that
 layout then passed 9 of 9. Whether the 2.6 ps of the first layout had the same
 cause was not checked, since its build was not kept.
@@ -363,9 +363,9 @@ Views readback and the timers' delay models
 -------------------------------------------
 
 The worst func setup path at the slow corner was reported by both timers
-from the build above (scripts in /tmp, not committed): the flow's timer on
-``12_eco.odb`` with ``12_eco.spef``, and the open timer on the views' netlist
-and SDC, once with the views' SPEF files and once with ``12_eco.spef`` in
+from the build above (scripts outside the repository, not committed): the
+flow's timer on ``12_eco.odb`` with ``12_eco.spef``, and the open timer on
+the views' netlist and SDC, once with the views' SPEF files and once with ``12_eco.spef`` in
 their place. Both SPEF choices gave 0.5995 ns in the open timer, so the
 repeated extraction was not the cause. Both timers named the same path (to
 ``g_lane[1].u_lane.u_tintlv.s2_offset[12]``) with the same required time.
