@@ -128,12 +128,12 @@ views-readback:
 # run takes the BIST run's activity for the static drop with BIST running. Both runs' drop maps then join
 # the views, and the views are read back.
 SIGNOFF_CONFIG := signoff/trch_mux.toml
-.PHONY: signoff
+.PHONY: signoff signoff-trch_mux
 # Power over the BIST run, at most 40% below release 1.1's 79.79 mW. The BIST run takes the sign-off's power and
 # ir checks alone (--only), which leave the configuration's goals out, so this bound is held here.
 BIST_POWER_MAX := 47.8
 
-signoff: $(DESIGN)/final.gds $(DESIGN)/final.png views
+signoff-trch_mux: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record | tee build/signoff.log; \
 	tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
@@ -149,4 +149,11 @@ signoff: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
 	done; \
+	exit $$status
+
+# Release 1.2's layout and its sign-off, then ECO 1 on it and its sign-off (eco1.mk)
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-trch_mux || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status

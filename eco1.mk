@@ -3,14 +3,14 @@
 ECO1 := $(BUILD)/trch_mux_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/lane_choice.patch
-ECO1_TREE := rtl tb tests model doc constraints design.json
+ECO1_TREE := rtl tb tests model doc design.json
 ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
 ECO1_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO1_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 ECO1_SETTINGS := $(BACKEND_SETTINGS) flow/report_slack.tcl
 ECO1_ENV := ECO_DIR=$(ECO1) ECO_BASE=$(DESIGN)/12_eco.odb BUILD_DIR=$(ECO1)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-masks eco1-bench eco1-views eco1-signoff
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-masks eco1-bench eco1-views eco1-picture signoff-eco1
 
 # Content stamps of the ECO's stages, as for the main flow
 define eco1_stamp
@@ -50,7 +50,7 @@ $(eval $(call eco1_stamp,patch,$(ECO1)/compare/report.json $(DESIGN)/final.v $(D
 $(ECO1)/patch.v: $(ECO1)/patch.inputs
 	python3 flow/eco_patch.py --liberty $(ECO1_LIB) --base $(DESIGN)/final.v --new $(ECO1)/1_synth.v \
 	  --report $(ECO1)/compare/report.json --def $(DESIGN)/final.def --const scan_en=0 --const scan_mode=0 \
-	  --patterns 4096 --out $@ --cuts $(ECO1)/cuts.txt
+	  --patterns 8192 --out $@ --cuts $(ECO1)/cuts.txt
 
 # The patch mapped onto the spare groups' gate types
 $(eval $(call eco1_stamp,patch_mapped,$(ECO1)/patch.v tools/eco_map.tcl flow/backend_settings.tcl,$(ECO1)/patch.v))
@@ -117,3 +117,45 @@ eco1-views: $(ECO1)/final.gds $(ECO1)/12_eco.odb
 	mkdir -p $(ECO1)/views
 	cp $(DESIGN)/spare_cells.csv $(ECO1)/spare_cells.csv
 	$(MAKE) --no-print-directory views DESIGN=$(ECO1) -o $(ECO1)/final.gds -o $(ECO1)/12_eco.odb
+
+# Picture of the ECO's layout
+eco1-picture: $(ECO1)/final.png
+$(ECO1)/final.png: $(ECO1)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO1) openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl
+	@test -s $@
+
+# Sign-off of the ECO's layout and every own check on it, with the main flow's recipes
+# The own checks take the ECO's netlist and layout, release 1.2's scan chains, scan DEF and floorplan log,
+# which the ECO does not change, and write into folders of their own.
+ECO1_CONFIG := signoff/trch_mux_eco1.toml
+ECO1_OVERRIDES := DESIGN=$(ECO1) -o $(ECO1)/final.gds -o $(ECO1)/12_eco.odb -o $(ECO1)/final.def -o $(ECO1)/final.v
+ECO1_CHECKS := \
+  "views-readback READBACK=build/views_readback_eco1" \
+  "scan-sim NETLIST=$(ECO1)/final.v CHAINS=$(DESIGN)/scan_chains.rpt SCAN_SIM=build/scan_sim_eco1" \
+  "xprop-sim NETLIST=$(ECO1)/final.v XPROP=build/xprop_eco1" \
+  "xprop-sim-rtl RTL='$(ECO1_RTL)' XPROP=build/xprop_eco1" \
+  "bist-fault-sim NETLIST=$(ECO1)/final.v BIST_FAULT=build/bist_fault_eco1" \
+  "layout-checks DESIGN_DIR=$(ECO1) SCAN_DEF=$(DESIGN)/3_scan.def FLOORPLAN_LOG=$(DESIGN)/2_floorplan.log \
+     CHECKS_DIR=build/layout_checks_eco1"
+signoff-eco1: $(ECO1)/final.gds $(ECO1)/final.png $(ECO1)/prove.done eco1-views
+	@status=0; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --record | tee build/signoff_eco1.log; \
+	tail -n 1 build/signoff_eco1.log | grep -q '^SIGNOFF PASS' || status=1; \
+	signoff run $(ECO1_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/trch_mux_eco1_bist \
+	  -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns || status=1; \
+	python3 scripts/check_figure.py build/signoff/trch_mux_eco1_bist/report.json power_mw --max $(BIST_POWER_MAX) \
+	  --label "power over the BIST run of the ECO's layout" || status=1; \
+	for run in trch_mux_eco1 trch_mux_eco1_bist; do \
+	  echo "== ir-views $$run"; \
+	  $(MAKE) --no-print-directory ir-views $(ECO1_OVERRIDES) SIGNOFF_OUT=build/signoff/$$run \
+	    SIGNOFF_CONFIG=$(ECO1_CONFIG) || { echo "== ir-views FAILED"; status=1; }; \
+	done; \
+	echo "== eco1-masks"; \
+	$(MAKE) --no-print-directory eco1-masks || { echo "== eco1-masks FAILED"; status=1; }; \
+	echo "== clock-latency"; \
+	$(MAKE) --no-print-directory clock-latency $(ECO1_OVERRIDES) || { echo "== clock-latency FAILED"; status=1; }; \
+	for check in $(ECO1_CHECKS); do \
+	  echo "== $$check"; \
+	  eval $(MAKE) --no-print-directory $(ECO1_OVERRIDES) $$check || { echo "== $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status

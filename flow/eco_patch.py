@@ -7,6 +7,10 @@ import re
 import sys
 
 
+# Slices of the random states: the OR (True) or AND (False) of so many even draws
+BIASES = [(False, 1), (False, 3), (True, 3), (False, 5), (True, 5), (False, 2), (True, 2), (False, 1)]
+
+
 def log(text):
     print(f"eco patch: {text}", flush=True)
 
@@ -253,9 +257,23 @@ def main():
     seeds = {}
     generator = random.Random(1)
 
+    # Draw the states in slices of their own bias, from mostly 0 to mostly 1, so that a net which is rare at even
+    # odds (all of eight record bits 0, say) still takes both values often
+    slice_bits = arguments.patterns // len(BIASES)
+
+    def biased(ones, draws):
+        word = generator.getrandbits(slice_bits)
+        for _ in range(draws - 1):
+            other = generator.getrandbits(slice_bits)
+            word = word | other if ones else word & other
+        return word
+
     def seed_values(key):
         if key not in seeds:
-            seeds[key] = generator.getrandbits(arguments.patterns)
+            value = 0
+            for index, (ones, draws) in enumerate(BIASES):
+                value |= biased(ones, draws) << (index * slice_bits)
+            seeds[key] = value
         return seeds[key]
 
     base = Netlist(arguments.base, library, arguments.patterns, constants, seed_values)

@@ -9,6 +9,15 @@ import sys
 from eco_patch import log, read_liberty, read_netlist
 
 
+# Wire model of the placement: a spare gate's delay, and what each um of wire and each load adds, slow corner
+GATE_NS = 0.15
+NS_PER_UM = 0.0012
+NS_PER_LOAD = 0.03
+# The nets that the patch taps are driven by the base design's cells
+TAP_NS_PER_UM = 0.0012
+CRITICAL_WEIGHT = 20.0
+
+
 def patch_net(net):
     return "eco1_" + re.sub(r"\W", "_", net)
 
@@ -164,14 +173,54 @@ def main():
         ys = [point[1] for point in points]
         return max(xs) - min(xs) + max(ys) - min(ys)
 
+    # Weigh each net by the longest path through it, with a gate's delay growing with the wire it drives
+    drivers = {}
+    for name, (master, pins) in gates.items():
+        for pin, net in pins.items():
+            if library[master]["pins"][pin][0] == "output":
+                drivers[net] = name
+    weight = {net: 1.0 for net in members}
+
+    def weigh():
+        delay = {}
+        for name, (master, pins) in gates.items():
+            out = [net for pin, net in pins.items() if library[master]["pins"][pin][0] == "output"][0]
+            delay[name] = GATE_NS + NS_PER_UM * net_length(out) + NS_PER_LOAD * len(members[out])
+        arrival = {}
+
+        def arrive(name):
+            if name not in arrival:
+                master, pins = gates[name]
+                inputs = [net for pin, net in pins.items() if library[master]["pins"][pin][0] == "input"]
+                arrival[name] = delay[name] + max([arrive(drivers[net]) if net in drivers else
+                                                   TAP_NS_PER_UM * net_length(net) for net in inputs] or [0.0])
+            return arrival[name]
+
+        tail = {}
+
+        def after(name):
+            if name not in tail:
+                master, pins = gates[name]
+                out = [net for pin, net in pins.items() if library[master]["pins"][pin][0] == "output"][0]
+                tail[name] = max([after(load) + delay[load] for load in members[out] if load != name] or [0.0])
+            return tail[name]
+
+        longest = max(arrive(name) + after(name) for name in gates)
+        for net in members:
+            through = [arrive(name) + after(name) for name in members[net]]
+            weight[net] = 1.0 + CRITICAL_WEIGHT * (max(through) / longest) ** 8
+        return longest
+
     def gate_length(names):
         nets = {net for name in names for net in gates[name][1].values()}
-        return sum(net_length(net) for net in nets)
+        return sum(weight[net] * net_length(net) for net in nets)
 
     owner = {spare: name for name, spare in chosen.items()}
     total = sum(net_length(net) for net in members)
     log(f"patch wire length by half perimeter after the first choice: {total:.0f} um")
     for round_index in range(20):
+        longest = weigh()
+        log(f"round {round_index + 1}: longest patch path by the wire model {longest:.2f} ns")
         moves = 0
         for name in sorted(gates):
             master = gates[name][0]
@@ -204,7 +253,8 @@ def main():
         if not moves:
             break
     total = sum(net_length(net) for net in members)
-    log(f"patch wire length by half perimeter after {round_index + 1} rounds of moves: {total:.0f} um")
+    log(f"patch wire length by half perimeter after {round_index + 1} rounds of moves: {total:.0f} um, "
+        f"longest path by the wire model {weigh():.2f} ns")
 
     # Write the connections, a patch net named after its port or gate
     distances = []

@@ -4,7 +4,7 @@ import argparse
 import json
 import re
 
-TREE = ("rtl/", "tb/", "tests/", "model/", "doc/", "constraints/")
+TREE = ("rtl/", "tb/", "tests/", "model/", "doc/")
 
 
 def move(value, prefix):
