@@ -58,11 +58,18 @@ $(ECO1)/patch_mapped.v: $(ECO1)/patch_mapped.inputs
 	$(ECO_MAP) $(ECO1)/patch.v $@ $(ECO1_MAP_PERIOD) 2>&1 | tee $(ECO1)/patch_mapped.log
 	@test -s $@
 
+# Arrival at each tapped net and required time at each changed register, on release 1.2's layout
+$(eval $(call eco1_stamp,timing,$(ECO1)/patch.v $(ECO1)/cuts.txt flow/eco1_timing.tcl $(ECO1_SETTINGS),$(ECO1)/patch.v))
+$(ECO1)/timing.txt: $(ECO1)/timing.inputs
+	$(ECO1_ENV) $(PNR) -log $(ECO1)/timing.log flow/eco1_timing.tcl
+	@test -s $@
+
 # The spare cells that take the patch, and their connections
-$(eval $(call eco1_stamp,eco_cells,$(ECO1)/patch_mapped.v $(ECO1)/cuts.txt $(DESIGN)/spare_cells.csv flow/eco_spares.py,$(ECO1)/patch_mapped.v))
+$(eval $(call eco1_stamp,eco_cells,$(ECO1)/patch_mapped.v $(ECO1)/cuts.txt $(ECO1)/timing.txt $(DESIGN)/spare_cells.csv flow/eco_spares.py flow/eco_hold.py,$(ECO1)/patch_mapped.v $(ECO1)/timing.txt))
 $(ECO1)/eco_cells.txt: $(ECO1)/eco_cells.inputs
 	python3 flow/eco_spares.py --liberty $(ECO1_LIB) --base $(DESIGN)/final.v --def $(DESIGN)/final.def \
 	  --map $(DESIGN)/spare_cells.csv --patch $(ECO1)/patch_mapped.v --cuts $(ECO1)/cuts.txt --out $@ \
+	  --timing $(ECO1)/timing.txt --report $(ECO1)/spares_used.csv $(ECO1_LEFS) \
 	  | tee $(ECO1)/eco_cells.log
 
 # Wiring of the spares on release 1.2's database, the changed nets' wires taken off

@@ -93,10 +93,10 @@ def special_wiring(wiring, widths, boxes=None):
     return out
 
 
-def hold(arguments):
-    changed = set(open(arguments.changed).read().split())
+# Read the default width of each routing layer, in DEF units of 1 nm
+def layer_widths(paths):
     widths = {}
-    for path in arguments.lef:
+    for path in paths:
         layer = None
         for line in open(path):
             words = line.split()
@@ -106,6 +106,12 @@ def hold(arguments):
                 widths[layer] = int(round(float(words[1]) * 1000))
             elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
                 layer = None
+    return widths
+
+
+def hold(arguments):
+    changed = set(open(arguments.changed).read().split())
+    widths = layer_widths(arguments.lef)
     head, tail, nets = read_nets(arguments.input)
 
     # Outline the rewired cells, whose pins the held wiring must not shut in

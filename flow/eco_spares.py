@@ -6,7 +6,8 @@ import math
 import re
 import sys
 
-from eco_patch import log, read_liberty, read_netlist
+from eco_hold import layer_widths, read_nets, special_wiring, split_statement
+from eco_patch import read_liberty, read_netlist
 
 
 # Wire model of the placement: a spare gate's delay, and what each um of wire and each load adds, slow corner
@@ -16,6 +17,13 @@ NS_PER_LOAD = 0.03
 # The nets that the patch taps are driven by the base design's cells
 TAP_NS_PER_UM = 0.0012
 CRITICAL_WEIGHT = 20.0
+CRITICAL_SPREAD_NS = 0.3
+# Clearance around a spare that keeps clock wiring off its pins, um
+CLEARANCE = 0.2
+
+
+def log(text):
+    print(f"eco spares: {text}", flush=True)
 
 
 def patch_net(net):
@@ -31,6 +39,9 @@ def main():
     parser.add_argument("--patch", required=True, help="the patch mapped onto the spare types")
     parser.add_argument("--cuts", required=True, help="connections of the patch to the routed design")
     parser.add_argument("--out", required=True, help="connections for the router's database")
+    parser.add_argument("--report", required=True, help="table of the spares taken")
+    parser.add_argument("--timing", required=True, help="arrivals at the tapped nets, required times at the registers")
+    parser.add_argument("--lef", action="append", default=[], help="technology and cell LEF")
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--buffer", default="sg13g2_buf_2")
     arguments = parser.parse_args()
@@ -62,6 +73,42 @@ def main():
         if all(net.startswith(f"spare_{row['group']}_") for net in inputs):
             spares[name] = (row["master"], float(row["x_um"]), float(row["y_um"]))
     log(f"{len(spares)} spare cells free")
+
+    # Read the base design's arrival at each tapped net and required time at each changed register
+    timing = {}
+    for line in open(arguments.timing):
+        kind, name, value = line.split()
+        timing[name] = float(value)
+
+    # Leave out the spares under a clock net's Metal1 or Metal2, since routing to their pins would move the clock
+    sizes = {}
+    for path in arguments.lef:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    widths = layer_widths(arguments.lef)
+    _, _, nets = read_nets(arguments.def_file)
+    clock_boxes = []
+    for name, statement in nets.items():
+        connections, wiring = split_statement(statement)
+        if "+ USE CLOCK" in connections and wiring:
+            boxes = []
+            special_wiring(wiring, widths, boxes)
+            clock_boxes += [(left / units, bottom / units, right / units, top / units)
+                            for layer, left, bottom, right, top in boxes if layer in ("Metal1", "Metal2")]
+    covered = []
+    for name, (master, x, y) in spares.items():
+        width, height = sizes[master]
+        if any(left <= x + width + CLEARANCE and right >= x - CLEARANCE and bottom <= y + height + CLEARANCE and
+               top >= y - CLEARANCE for left, bottom, right, top in clock_boxes):
+            covered.append(name)
+    for name in covered:
+        del spares[name]
+    log(f"{len(covered)} free spares under clock wiring left out, {len(spares)} to choose from")
 
     # Anchor the patch's ports where the routed design drives or reads them
     anchors = {}
@@ -193,7 +240,8 @@ def main():
                 master, pins = gates[name]
                 inputs = [net for pin, net in pins.items() if library[master]["pins"][pin][0] == "input"]
                 arrival[name] = delay[name] + max([arrive(drivers[net]) if net in drivers else
-                                                   TAP_NS_PER_UM * net_length(net) for net in inputs] or [0.0])
+                                                   timing[ports[net][1]] + TAP_NS_PER_UM * net_length(net)
+                                                   for net in inputs] or [0.0])
             return arrival[name]
 
         tail = {}
@@ -202,14 +250,19 @@ def main():
             if name not in tail:
                 master, pins = gates[name]
                 out = [net for pin, net in pins.items() if library[master]["pins"][pin][0] == "output"][0]
-                tail[name] = max([after(load) + delay[load] for load in members[out] if load != name] or [0.0])
+                ends = [after(load) + delay[load] for load in members[out] if load != name]
+                if out in ports and ports[out][0] == "register":
+                    ends.append(-timing[ports[out][1]])
+                tail[name] = max(ends)
             return tail[name]
 
-        longest = max(arrive(name) + after(name) for name in gates)
+        # The worst path's lateness against the registers' required times, and each net's weight by how close the
+        # worst path through it comes to that
+        latest = max(arrive(name) + after(name) for name in gates)
         for net in members:
-            through = [arrive(name) + after(name) for name in members[net]]
-            weight[net] = 1.0 + CRITICAL_WEIGHT * (max(through) / longest) ** 8
-        return longest
+            through = max(arrive(name) + after(name) for name in members[net])
+            weight[net] = 1.0 + CRITICAL_WEIGHT * math.exp((through - latest) / CRITICAL_SPREAD_NS)
+        return latest
 
     def gate_length(names):
         nets = {net for name in names for net in gates[name][1].values()}
@@ -219,8 +272,8 @@ def main():
     total = sum(net_length(net) for net in members)
     log(f"patch wire length by half perimeter after the first choice: {total:.0f} um")
     for round_index in range(20):
-        longest = weigh()
-        log(f"round {round_index + 1}: longest patch path by the wire model {longest:.2f} ns")
+        latest = weigh()
+        log(f"round {round_index + 1}: worst lateness by the wire model {latest:.2f} ns")
         moves = 0
         for name in sorted(gates):
             master = gates[name][0]
@@ -254,7 +307,7 @@ def main():
             break
     total = sum(net_length(net) for net in members)
     log(f"patch wire length by half perimeter after {round_index + 1} rounds of moves: {total:.0f} um, "
-        f"longest path by the wire model {weigh():.2f} ns")
+        f"worst lateness by the wire model {weigh():.2f} ns")
 
     # Write the connections, a patch net named after its port or gate
     distances = []
@@ -275,6 +328,15 @@ def main():
         for net, (kind, target) in sorted(ports.items()):
             if kind == "register":
                 out.write(f"pin {target} D {patch_net(net)}\n")
+    # List each spare taken, with its distance to the nearest and farthest cell on its nets
+    with open(arguments.report, "w") as report:
+        report.write("spare,type,x_um,y_um,nearest_um,farthest_um\n")
+        for name, (master, pins) in sorted(gates.items(), key=lambda item: chosen[item[0]]):
+            x, y = position[name]
+            points = [anchors[net] for net in pins.values() if net in anchors]
+            points += [position[other] for net in pins.values() for other in members[net] if other != name]
+            reach = sorted(abs(px - x) + abs(py - y) for px, py in points) or [0.0]
+            report.write(f"{chosen[name]},{master},{x:.2f},{y:.2f},{reach[0]:.0f},{reach[-1]:.0f}\n")
     distances.sort(reverse=True)
     log(f"{len(gates)} gates on spare cells, farthest from an anchored net "
         f"{distances[0][0]:.0f} um ({distances[0][2]})")

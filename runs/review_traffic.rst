@@ -1,5 +1,5 @@
-Traffic of the design review's findings S7, S8, S9 and S11 on the RTL
-=====================================================================
+Traffic of the design review's findings S7 to S11 and E1 on the RTL
+===================================================================
 
 The design review of the code-block memory in eighths (doc/design_review.rst,
 S7 to S9) judged three kinds of traffic with a cycle model only. This record
@@ -145,3 +145,138 @@ What was not run
 
 The cases ran at LANES = 3 only, on the RTL only (not on a netlist), and with
 one seed.
+
+Lane choice by load (ECO 1)
+---------------------------
+
+ECO 1 changes the lane choice of ingress. An idle lane is still taken first,
+the lowest one. With no lane idle, the free lanes are ranked: a lane with a
+free eighth in its code-block memory (``lane_room``) before a lane with none,
+then the fewest TTI descriptors (``lane_count``). Among equal lanes the
+search starts at the lane after the last one chosen (``cmd_lane_q``). The
+figures below come from two RTLs:
+
+* release 1.2: the RTL of commit 417dfbc (unchanged up to feb2edd), run in a
+  clone of release 1.2 with its own build folder and with this change's
+  ``tests/review/run.sh`` and ``model/gen_review_cases.py`` copied in;
+* the patched RTL: release 1.2 with ``tm_ingress.sv``, ``tm_lane.sv`` and
+  ``trch_mux.sv`` changed for ECO 1, as eco/lane_choice.patch holds them. Its
+  ``tm_ingress.sv`` (SHA-1 9575d250) compares every pair of lanes side by
+  side. A first version of the same rule, which searched the lanes in a chain,
+  gave the same figures and lines in every case.
+
+Both ran ``bash tests/review/run.sh`` (all five cases), LANES = 3, one seed.
+The bench, the reference model and the case generator were the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.2: result, coded bits a cycle
+     - release 1.2: lane busy (lane 0, 1, 2)
+     - patched: result, coded bits a cycle
+     - patched: lane busy (lane 0, 1, 2)
+   * - review_s7 (S7)
+     - pass, one TTI, not measured
+     -
+     - pass, one TTI, not measured
+     -
+   * - review_s8 (S8)
+     - pass, 3.90
+     - 98.9%, 50.9%, 50.9%
+     - pass, 5.70
+     - 96.8%, 96.8%, 96.8%
+   * - review_s9 (S9)
+     - pass, 3.87
+     - 99.4%, 50.1%, 50.1%
+     - pass, 5.09
+     - 98.3%, 98.3%, 65.8%
+   * - review_s11 (S11)
+     - pass, word held 1,480 to 2,472
+     -
+     - pass, word held 1,480 to 2,472
+     -
+   * - review_e1 (E1)
+     - pass, 4.18
+     - 83.5%, 96.7%, 44.6%
+     - pass, 4.24
+     - 64.6%, 98.0%, 60.6%
+
+Release 1.2 gave the same S8 and S9 figures as the first runs above. From
+the log of review_s8 on the patched RTL::
+
+   FIGURE coded_bits_per_cycle 5.70
+   lane 0: busy 12252 cycles (96.8%), coding 12088 (95.5%), coding without a loaded block 52, rate matcher held 0, loader full 5112, table build before coding 135
+   ingress: s_axis_tready low with a lane idle 67 cycles, 67 of them with a word waiting
+
+On S8 every lane is now busy for the same 12,252 cycles, and the time with
+s_axis_tready low while a lane is idle falls from 5,936 cycles to 67. The
+figure is close to the 5.7 that the review of ECO 1 estimated, and above the
+5.4 that ECO 1 sets for the bench's own S8 phase, which was not part of these
+runs. On S9 lane 2 is busy two thirds as long as lanes 0 and 1, so the
+rotation among equal lanes splits the eight TTIs three, three and two
+instead of four, two and two (finding E2).
+
+The S11 case had to change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run of the old review_s11 on the patched RTL passed the bench but
+failed the check that the situation was reached::
+
+   review: review_s11 passed the bench but never reached its situation (no line ^lane 0: last word held by three TTIs)
+   review: FAIL review_s11
+
+The old case relied on release 1.2's choice to put both convolutional TTIs
+on lane 0. With ECO 1 the second one goes to the lane with fewer
+descriptors, so no lane holds three TTIs. The case now gives lanes 1 and 2 a
+4,480-bit turbo block (K = 4,496), which takes the whole memory, so lane 0 is
+the only lane with room and both choices give it the two TTIs. The new case
+reaches the hold on both RTLs::
+
+   record 479: the LATER word was taken after 2 cycles
+   last word held by three TTIs 1 times, first: lane 0: last word held by three TTIs from clk cycle 1480 to 2472
+
+The hold lasts 992 cycles, as in the old case (1,387 to 2,380), where it
+ended at the frame build that closes the TTI.
+
+E1 on both choices
+~~~~~~~~~~~~~~~~~~
+
+To see which lane took each TTI, review_e1 was also run in scratch copies of
+the tree (not committed) with a monitor bound into ingress that printed each
+decision. The lanes of the 32 TTIs were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - lanes of the first ten TTIs
+     - coded bits a cycle
+   * - release 1.2
+     - 0 1 2 0 0 0 2 0 0 2
+     - 4.18
+   * - patched
+     - 0 1 2 0 2 0 2 0 2 0
+     - 4.24
+   * - patched, ``lane_room`` ignored (scratch copy)
+     - 0 1 2 0 1 0 2 0 1 2
+     - 3.01
+
+This is the sequence of finding E1, with one difference: at the fifth
+decision the counts were 1, 1, 1 and not 2, 1, 1, because lane 0 had already
+coded its first TTI. A choice by count alone still sends the fifth TTI to
+lane 1 through the rotation, and the next decision then came 6,370 cycles
+later. In that copy s_axis_tready was low for 6,242 cycles while a lane was
+idle, against 67 with the room key. On this mix both release 1.2 and the
+patched RTL are limited by the turbo block on lane 1 (every lane idle at
+cycle 6,694 of the window), so the figure gains little. The copy without the
+room key still gives BENCH PASS, because these runs fail on no figure. The
+unit bench of the choice (tests/unit, ``tm_lane_choice_tb``) fails that copy.
+
+What was not run
+----------------
+
+The cases ran at LANES = 3 only, with one seed, on the RTL only (not on a
+netlist). The bench's own runs, including its S8 phase and the lane_busy
+record of ECO 1, are recorded with the sign-off of trch_mux_eco1
+(runs/eco_1.rst), not here. The four-state simulator did not run these cases.
