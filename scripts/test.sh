@@ -28,6 +28,8 @@ step early make early PLACED=build/trch_mux/6_stitch.def
 step floorplan make check-floorplan PLACED=build/trch_mux/6_stitch.def
 step xprop-rtl make xprop-sim-rtl
 step review-traffic make review-traffic
+step eco1-bench make eco1-bench
+step eco1-unit env BUILD_DIR=build/eco1_front bash build/trch_mux_eco1/src/tests/unit/run_front.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
