@@ -13,13 +13,14 @@ synth = "build/trch_mux_eco1/1_synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Release 1.2's layout as make rebuilds it is the start. The ECO wires spare cells with new routes on Metal1 to
-# Metal5 and Via1 to Via4 and leaves the supply layers above them as they were.
+# Release 1.2's layout as make rebuilds it is the start. The ECO routes on Metal2 to Metal5 and reaches the cells'
+# pins with Via1, whose Metal1 landings count as Metal1 changes here, so only the supply layers above Metal5 are
+# listed.
 [frozen]
 start = "build/trch_mux/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only functional change: the patch takes spare cells in place and routes on the signal layers alone, while TopMetal1 and TopMetal2 carry only the supply grid, its vias and fill"
+reason = "a metal-only functional change: the patch takes spare cells where they stand and is routed on Metal2 to Metal5, which leaves the supply grid's TopVia1, TopMetal1, TopVia2 and TopMetal2 untouched"
 
 # Throughput of whole TTIs sent back to back, the review's S8 traffic
 [[goal]]
