@@ -109,12 +109,40 @@ def layer_widths(paths):
     return widths
 
 
+# Read the least spacing of each routing layer, from its SPACING or the first entry of its SPACINGTABLE
+def layer_spacings(paths):
+    spacings = {}
+    for path in paths:
+        layer = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif layer and layer not in spacings and words[:1] == ["SPACING"] and len(words) >= 2:
+                spacings[layer] = int(round(float(words[1].rstrip(";")) * 1000))
+            elif layer and layer not in spacings and words[:2] == ["WIDTH", "0.00"] and len(words) >= 3:
+                spacings[layer] = int(round(float(words[2]) * 1000))
+            elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
+                layer = None
+    return spacings
+
+
 def hold(arguments):
     changed = set(open(arguments.changed).read().split())
     widths = layer_widths(arguments.lef)
+
+    # A net of a non-default rule is held wider by twice its extra spacing, so that the new routes keep the
+    # rule's distance from it, as the clock tree's nets were routed
+    spacings = layer_spacings(arguments.lef)
+    text = open(arguments.input).read(200000)
+    ndr_widths = {}
+    for rule, body in re.findall(r"^\s*- (\S+)\s*\n((?:\s*\+ LAYER .*\n)+)", text, re.M):
+        ndr_widths[rule] = dict(widths)
+        for layer, width, spacing in re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", body):
+            ndr_widths[rule][layer] = int(width) + 2 * max(0, int(spacing) - spacings.get(layer, int(spacing)))
     head, tail, nets = read_nets(arguments.input)
 
-    # Outline the rewired cells, whose pins the held wiring must not shut in
+    # Outline the rewired spare cells, whose pins the held wiring must not shut in
     sizes = {}
     for path in arguments.lef:
         macro = None
@@ -129,14 +157,15 @@ def hold(arguments):
     components = head[head.index("\nCOMPONENTS"):head.index("END COMPONENTS")]
     for name, master, x, y, orient in re.findall(
             r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components, re.M):
-        if name.replace("\\", "") in rewired:
+        if name.replace("\\", "") in rewired and name.startswith("spare_"):
             width, height = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             outlines.append((int(x) - arguments.margin, int(y) - arguments.margin,
                              int(x) + width + arguments.margin, int(y) + height + arguments.margin))
-    if len(outlines) != len(rewired):
-        raise SystemExit(f"eco hold: {len(rewired) - len(outlines)} rewired cells not found in the DEF")
+    spares = {name for name in rewired if name.startswith("spare_")}
+    if len(outlines) != len(spares):
+        raise SystemExit(f"eco hold: {len(spares) - len(outlines)} rewired spare cells not found in the DEF")
     released = set()
     missing = changed - set(nets)
     if missing:
@@ -151,7 +180,8 @@ def hold(arguments):
             kept.append(statement)
         elif wiring:
             boxes = []
-            shapes = special_wiring(wiring, widths, boxes)
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", connections)
+            shapes = special_wiring(wiring, widths if rule is None else ndr_widths[rule.group(1)], boxes)
             if any(layer in ("Metal1", "Metal2") and left <= outline[2] and right >= outline[0] and
                    bottom <= outline[3] and top >= outline[1]
                    for layer, left, bottom, right, top in boxes for outline in outlines):

@@ -18,8 +18,8 @@ NS_PER_LOAD = 0.03
 TAP_NS_PER_UM = 0.0012
 CRITICAL_WEIGHT = 20.0
 CRITICAL_SPREAD_NS = 0.3
-# Clearance around a spare that keeps clock wiring off its pins, um
-CLEARANCE = 0.2
+# Clearance around a spare that keeps clock wiring, with its non-default spacing, off its pins, um
+CLEARANCE = 0.6
 
 
 def log(text):
