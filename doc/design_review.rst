@@ -13,8 +13,9 @@ specification of release 1.2 and added E1 to E5. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs
 (see the testbench guide); "case" names a generated script in tests/cases.
-The rows E1 to E5 name the runs that will cover them on the ECO's patched
-RTL and layout, and none of those runs has been made yet.
+The runs that cover E1 to E5 were made on the ECO's patched RTL and layout
+of release 1.3 (runs/eco_1.rst, runs/review_traffic.rst,
+runs/release_1_3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +356,8 @@ RTL and layout, and none of those runs has been made yet.
        first.
      - a case of this mix in ``make review-traffic`` (tests/review), run on
        the patched RTL, with its coded bits a cycle recorded in
-       runs/review_traffic.rst against the figure of release 1.2
+       runs/review_traffic.rst against the figure of release 1.2: 4.24
+       against 4.18, and 3.01 with the room key taken out
    * - E2
      - Turbo blocks above K = 4,096 sent one TTI at a time (S9). Every lane
        that is not idle holds one TTI, so the counts tie at 1, 1 and 1, and
@@ -367,7 +369,7 @@ RTL and layout, and none of those runs has been made yet.
        lane after the last one chosen. cmd_lane_q already holds that lane,
        so no flip-flop is added.
      - case review_s9 of ``make review-traffic`` on the patched RTL, with its
-       figure recorded in runs/review_traffic.rst
+       figure recorded in runs/review_traffic.rst: 5.09 against 3.87
    * - E3
      - The choice changes no data and no flag on the S8 traffic or the
        workload. Release 1.2 passes S8 at 3.90, a figure below its goal
@@ -381,7 +383,10 @@ RTL and layout, and none of those runs has been made yet.
        lanes decides which lane_busy bit is still set when STATUS is read
        compares those bits with the model.
      - the back-to-back phase and the lane_busy record of the patched bench,
-       and the mutants check of the sign-off configuration trch_mux_eco1
+       and the mutants check of the sign-off configuration trch_mux_eco1:
+       5.70 on the patched RTL, and the run fails on release 1.2's RTL (3.90)
+       and on mutants that drop the rotation, the room or the count
+       (runs/eco_1.rst)
    * - E4
      - The ECO's plan said that a held last word goes in once the lane's
        oldest TTI has been coded, and gave a full code-block memory as the
@@ -394,7 +399,9 @@ RTL and layout, and none of those runs has been made yet.
        fewer than three TTIs, because its oldest has been coded or one of
        its TTIs was closed. S8 and S11 above give the hold as the cause and
        the release as it is.
-     - case review_s11 of ``make review-traffic`` on the patched RTL
+     - case review_s11 of ``make review-traffic`` on the patched RTL, whose
+       traffic now fills the other lanes' memories so that lane 0 takes both
+       short TTIs on either release: the hold lasts from cycle 1,480 to 2,472
    * - E5
      - The new nets run up to a few hundred micrometres to minimum-size
        spare inputs. Release 1.2 mends antennas by inserting diodes, and a
@@ -403,7 +410,8 @@ RTL and layout, and none of those runs has been made yet.
      - Antennas on the new nets are mended by a layer change near the input
        pins, with no diode.
      - the sign-off's antenna check of trch_mux_eco1, and the kit's strict
-       antenna deck on the ECO's GDS, recorded in runs/eco_1.rst
+       antenna deck on the ECO's GDS, recorded in runs/eco_1.rst: both pass,
+       and no diode was added
 
 Note that the ECO's [frozen] start and its GDS compare are release 1.2's
 database and GDS as make rebuilds them. Three clean builds of release 1.2

@@ -12,12 +12,114 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-The figures and the hand-off views come from release 1.2 (commit 417dfbc),
-built by ``make signoff`` from a clean checkout and signed off: the whole
-sign-off and the release run on that build both ended in SIGNOFF PASS
-(runs/release_1_2.rst). The sign-off runs named here are its whole
-sign-off (``trch_mux``) and its power and IR run with the BIST activity
-(``trch_mux_bist``). Each figure is given once below.
+The block to integrate is release 1.3 (commit 89349b9): release 1.2 with
+metal-only ECO 1, which changes how ingress chooses a lane for a new TTI
+(the trch_mux interface document, lane choice). ``make signoff`` from a clean
+checkout builds release 1.2's layout and then the ECO on it, and both ended in
+SIGNOFF PASS (runs/release_1_3.rst). Release 1.3's hand-off views are in
+build/trch_mux_eco1/views, and release 1.2's in build/trch_mux/views of the
+same build. The figures below are release 1.2's where the section on release
+1.3 gives no other. The sign-off runs named here are the whole sign-offs
+(``trch_mux`` for release 1.2, ``trch_mux_eco1`` for release 1.3) and their
+power and IR runs with the BIST activity (``trch_mux_bist`` and
+``trch_mux_eco1_bist``).
+
+Release 1.3
+-----------
+
+ECO 1 uses 148 spare cells of release 1.2's layout and new routes on Metal2
+to Metal5. No cell was added, moved, resized or removed, and the clock tree,
+the scan chains, the pins and the outline are those of release 1.2.
+
+.. list-table:: Masks, release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - layers
+     - change
+   * - Metal2, Metal3, Metal4, Metal5 (drawing and fill)
+     - changed
+   * - Via1, Via2, Via3, Via4
+     - changed
+   * - Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+   * - wells, Activ, GatPoly, implants, Cont, and the Activ and GatPoly fill
+     - unchanged
+
+``make eco1-masks`` compares the two GDS files layer by layer.
+
+.. list-table:: Views, release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - view
+     - change
+   * - GDS (trch_mux.gds)
+     - the masks above
+   * - LEF abstract (trch_mux.lef)
+     - the same size, signal pins (with their antenna figures) and supply
+       pins; the obstructions follow the new routes
+   * - netlists (trch_mux.v, trch_mux_pg.v)
+     - the spare cells taken now drive the new logic; the old choice's gates
+       stay, their outputs unloaded
+   * - parasitics (trch_mux_slow/typical/fast.spef)
+     - changed with the routes
+   * - timing models (trch_mux_MODE_CORNER.lib)
+     - made again from the new layout; the files differ from release 1.2's,
+       and no arc was compared with release 1.2's one by one
+   * - constraints (trch_mux_func.sdc, trch_mux_shift.sdc)
+     - the same budgets; the register that serves as each port's reference
+       pin (the one nearest the mean clock arrival) may differ
+   * - spare map (trch_mux_spare_cells.csv)
+     - unchanged; runs/eco_1_spares.csv lists the 148 spares that the ECO
+       took
+   * - drop maps, clock latency
+     - remade on the new layout
+
+.. list-table:: Figures of release 1.3 that differ from release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+     - sign-off run or check
+   * - setup, slow corner, func
+     - +0.239 ns
+     - +0.760 ns
+     - trch_mux_eco1 slack
+   * - hold, fast corner, shift
+     - +0.101 ns
+     - +0.102 ns
+     - trch_mux_eco1 slack
+   * - power over the workload
+     - 52.03 mW
+     - 52.00 mW
+     - trch_mux_eco1 power
+   * - power over the BIST run
+     - 23.62 mW
+     - 23.60 mW
+     - trch_mux_eco1_bist power
+   * - static drop, workload, VDD and VSS
+     - 3.79 and 3.71 mV (0.316% and 0.309%)
+     - the same
+     - trch_mux_eco1 ir
+   * - static drop, BIST, VDD and VSS
+     - 1.70 and 1.56 mV (0.142% and 0.130%)
+     - 1.70 and 1.56 mV (0.141% and 0.130%)
+     - trch_mux_eco1_bist ir
+   * - free spare cells
+     - 1.54% of the logic instances, every cell within 143.0 um of a group
+       with a free spare
+     - 1.72%, 141.4 um
+     - ``make signoff-eco1`` (layout checks)
+   * - whole TTIs back to back (S8), coded bits a cycle
+     - 5.70
+     - 3.90
+     - trch_mux_eco1 bench, lanes run
+
+The clock skew (0.224 ns slow) and the memories' clock leads (0.42 to 0.60
+ns slow, 0.16 to 0.25 ns fast) are the same as release 1.2's. To rebuild
+release 1.2 alone, clone the repository, check out 417dfbc, make build/
+empty and run ``make signoff``; a build of release 1.3 also holds release
+1.2's layout and views under build/trch_mux.
 
 From release 1.1 (commit 5e14906) to 1.2 the block gates the clocks of its
 load-enable registers and of its lanes' logic over BIST. The pins did not

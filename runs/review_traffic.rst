@@ -77,9 +77,14 @@ Reading
 
 Both S8 and S9 are limited the same way on the RTL: ingress gives a TTI to
 the lowest idle lane, else to the lowest lane that is free, so with whole TTIs
-sent back to back lane 0 takes twice the work of lanes 1 and 2, and its full
-code-block memory ("loader full", 11,262 and 19,557 cycles) then holds
-s_axis_tready low while another lane is idle (5,936 and 6,809 cycles). The
+sent back to back lane 0 takes twice the work of lanes 1 and 2, and while it
+waits ("loader full", 11,262 and 19,557 cycles) s_axis_tready stays low while
+another lane is idle (5,936 and 6,809 cycles). The monitor's "loader full"
+counts every cycle in which lane 0's loader does not take a word, so it
+includes the cycles in which the three-descriptor hold keeps back a TTI's
+last word. In S8 that hold is what stops lane 0, with six of its eight
+eighths in use, not a full memory (design review E4); in S9 each block takes
+the whole memory. The
 review's model gave 4.00 for S8, close to the 3.90 measured. For S9 the model
 gave 2.2 and the RTL 3.87; why the model's figure is lower was not traced.
 S7 shows that two code blocks that each need the whole memory, with one
@@ -90,8 +95,9 @@ specification gives.
 The specification sets no throughput for this traffic, and the goal of 5.4
 holds for its sustained workload (5.50 in the sign-off's workload run). The
 review's remedy for S8, the working lane with the fewest TTIs and a last-word
-hold only when no lane would be free, was not made in the RTL and remains a
-known weakness for a MAC that sends whole TTIs one after another.
+hold only when no lane would be free, was not made in release 1.2's RTL.
+ECO 1 (release 1.3) chooses the lane by load and keeps the hold; its figures
+are in the section on it below.
 
 A late TTI behind a held last word (S11)
 ----------------------------------------

@@ -198,6 +198,17 @@ decisions.
      - 0 (router); sign-off drc passed with fill
      - about 2,854,800 (the sign-off's cell area of 1,553,878 um2 and the
        macros), 56.3% (51.78% at the floorplan)
+   * - release 1.3: metal-only ECO 1, lane choice by load, on release 1.2's
+       routed database, 89349b9 (``eco_1.rst``, ``release_1_3.rst``)
+     - clean checkout, ``make signoff``: release 1.2 again, then the ECO and
+       the whole sign-off of trch_mux_eco1
+     - +0.278 (sign-off +0.239)
+     - 0
+     - +0.107 (sign-off +0.101, shift)
+     - not run (only the changed nets were routed)
+     - 0 (router); sign-off drc passed with fill
+     - release 1.2's cells: the sign-off's cell area of 1,553,878 um2 and the
+       macros, 56.3%
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow

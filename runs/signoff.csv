@@ -18,3 +18,23 @@ trch_mux,setup_slack_ns,0.760235
 trch_mux,synth_cells,65860
 trch_mux,timed_endpoints,45747
 trch_mux,wire_length_um,5.02883e+06
+trch_mux_eco1,bench_back_to_back_coded_bits_per_cycle,5.7
+trch_mux_eco1,bench_bist_end_ns,394451
+trch_mux_eco1,bench_bist_start_ns,26651
+trch_mux_eco1,bench_burst_end_ns,91171
+trch_mux_eco1,bench_burst_start_ns,10905
+trch_mux_eco1,bench_coded_bits_per_cycle,5.5
+trch_mux_eco1,bench_egress_latency_cycles,7
+trch_mux_eco1,cell_area_um2,1.55388e+06
+trch_mux_eco1,core_area_um2,5.06658e+06
+trch_mux_eco1,die_area_um2,5.16759e+06
+trch_mux_eco1,excepted_endpoints,4270
+trch_mux_eco1,exceptions,9
+trch_mux_eco1,hold_slack_ns,0.101297
+trch_mux_eco1,max_delays_ns,8
+trch_mux_eco1,period_ns,8.138
+trch_mux_eco1,power_mw,52.0295
+trch_mux_eco1,setup_slack_ns,0.239238
+trch_mux_eco1,synth_cells,66152
+trch_mux_eco1,timed_endpoints,45747
+trch_mux_eco1,wire_length_um,5.07881e+06
