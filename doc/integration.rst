@@ -15,8 +15,9 @@ inside of the block is described in the trch_mux design plan.
 The block to integrate is release 1.3 (commit 89349b9): release 1.2 with
 metal-only ECO 1, which changes how ingress chooses a lane for a new TTI
 (the trch_mux interface document, lane choice). ``make signoff`` from a clean
-checkout builds release 1.2's layout and then the ECO on it, and both ended in
-SIGNOFF PASS (runs/release_1_3.rst). Release 1.3's hand-off views are in
+checkout builds release 1.2's layout and then the ECO on it; both whole
+sign-offs and the release run of trch_mux_eco1 on that build ended in SIGNOFF
+PASS (runs/release_1_3.rst). Release 1.3's hand-off views are in
 build/trch_mux_eco1/views, and release 1.2's in build/trch_mux/views of the
 same build. The figures below are release 1.2's where the section on release
 1.3 gives no other. The sign-off runs named here are the whole sign-offs

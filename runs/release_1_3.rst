@@ -1,12 +1,12 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 89349b9: release 1.2 with metal-only ECO 1, the lane
+Release 1.3 is commit 89349b9, and it is **signed off**: release 1.2 with metal-only ECO 1, the lane
 choice by load (eco_1.rst). ``make signoff`` from a clean checkout of that
 commit rebuilt release 1.2's layout and signed it off again, built the ECO on
 it and signed that off, with every one of the project's own checks passing on
-both layouts. The release run of trch_mux_eco1 on the same build started at
-13:04 UTC; its verdict is given below once it has ended. The commits after 89349b9 change only documents
+both layouts. The release run of trch_mux_eco1 on the same build then ended
+in SIGNOFF PASS under the release bars. The commits after 89349b9 change only documents
 and records (runs/signoff.csv among them, written by this build's two
 ``--record`` runs).
 
@@ -29,7 +29,8 @@ a development build of the same commit in another folder), the views, ran
 the whole sign-off of trch_mux_eco1 with ``--record``, its BIST run, the
 drop maps, the masks compare, the clock latency, the views readback and the
 own checks on the ECO's layout. The release run started at 13:04, once
-``make signoff`` had ended, and read the same build.
+``make signoff`` had ended, read the same build and ended at 13:45 (41
+minutes).
 
 Verdicts
 --------
@@ -118,8 +119,44 @@ Whole sign-off of trch_mux_eco1, the ECO's layout, with ``--record``::
 The frozen check's figures: cells_added=0 cells_removed=0 cells_resized=0
 cells_moved=0 nets_rerouted=409.
 
-Release run of trch_mux_eco1: started at 13:04 UTC on the same build and
-still running when this record was written.
+Release run of trch_mux_eco1 (``--release``), the record check comparing the
+build's figures with runs/signoff.csv::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  bench        16 of 16 items passed, 166 s
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  crossings    9 of 9 items passed, 248 s
+   PASS  frozen       10 of 10 items passed, 389 s
+   PASS  antenna      1 of 1 items passed, 396 s
+   PASS  coverage     3 of 3 items passed, 503 s
+   PASS  grid         7 of 7 items passed, 537 s
+   PASS  placement    3 of 3 items passed, 554 s
+   PASS  parasitics   3 of 3 items passed, 721 s
+   PASS  electrical   19 of 19 items passed, 779 s
+   PASS  slack        39 of 39 items passed, 791 s
+   PASS  corners      12 of 12 items passed, 828 s
+   PASS  constrained  19 of 19 items passed, 870 s
+   PASS  exceptions   3 of 3 items passed, 874 s
+   PASS  clocks       16 of 16 items passed, 874 s
+   PASS  sdc          21 of 21 items passed, 874 s
+   PASS  power        4 of 4 items passed, 941 s
+   PASS  gatesim      24 of 24 items passed, 980 s
+   PASS  lvs          13 of 13 items passed, 1377 s
+   PASS  macros       19 of 19 items passed, 1552 s
+   PASS  ir           2 of 2 items passed, 1679 s
+   PASS  routing      6 of 6 items passed, 1939 s
+   PASS  mutants      2 of 2 items passed, 2052 s
+   PASS  rtl          7 of 7 items passed, 2148 s
+   PASS  drc          3 of 3 items passed, 2185 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 237 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS trch_mux_eco1: 32 passed; not applicable: rebuilt, levels
 
 The rest of ``make signoff``
 ----------------------------
