@@ -429,11 +429,32 @@ again after an error loses only that TTI.
 
 A TTI with B = 0 needs no lane, and its frames carry DTX over the whole
 allocation without a flag. Otherwise the first packet takes a lane. Ingress
-takes an idle lane whose code-block memory is empty, the lowest-numbered
-one, and only when there is none a lane that is still working but has taken
-the last block of its previous TTI. If no lane is free the packet is
-discarded to tlast and no_lane is set. All later blocks of the TTI follow its
-lane.
+takes an idle lane, one that holds no TTI and no code block, and of several
+the lowest-numbered. Only when no lane is idle does it take a free lane, one
+that is still working but has taken every block of the TTIs it holds and
+holds fewer than three. Free lanes are ranked by two keys:
+
+#. a lane with at least one free eighth in its code-block memory (see
+   `Shared resources`_) ranks before a lane with none,
+#. then the lane that holds fewer TTIs ranks first.
+
+Among lanes equal on both keys, ingress takes the first one counting up from
+the lane after the one that it chose last, and from the highest lane on to
+lane 0, so equal lanes are taken in turn. rst_n leaves the last choice as it
+is, which does not matter, because every lane is idle at the first choice
+after a reset. It chooses at the tenth TTI header word of every first packet
+of an enabled TrCH, and the choice sets the next starting point whether or not
+the TTI takes the lane. So a TTI with B = 0 and a first packet refused for its
+CFN, its size or its window move the starting point as well, and a packet that
+finds no free lane counts as a choice of lane 0. The keys are those of the
+cycle of the choice, so a TTI that is coded or closed in that cycle or the one
+before may still be counted. Release 1.2 (commit 417dfbc) took the
+lowest-numbered free lane. The choice changes no frame and no flag, except
+under overload, where it can change which TTIs miss their window. It shows in
+lane_busy and in the cycles in which s_axis_tready is 0.
+
+If no lane is free the packet is discarded to tlast and no_lane is set. All
+later blocks of the TTI follow its lane.
 
 Coding chain
 ------------
