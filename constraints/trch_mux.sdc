@@ -88,8 +88,10 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks j
 set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]
 
 # Crossings from jtag_tck to clk
-# The BIST start, the clear request and its stable mask reach clk through synchronizers or as qualified data.
-# Bound them as the other direction.
+# The BIST start and the STATUS clear toggle reach clk through synchronizers. The clear mask is launched on the
+# same jtag_tck edge as the toggle, and clk reads it only once the toggle has passed both synchronizer stages and
+# the change detection, two clk cycles or more after that edge. This bound keeps the mask's paths under 8 ns, so
+# the mask has settled by then.
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks jtag_tck] -to [get_clocks clk]
 # The clocks are asynchronous, so the edges have no hold relation.
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]

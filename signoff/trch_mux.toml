@@ -87,7 +87,7 @@ reason = "the BIST start and the STATUS clear toggle enter clk through tm_sync i
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.clear_mask_q"]
-reason = "the clear mask is stable for many jtag_tck cycles before its toggle, and clk uses it only on a synchronized toggle"
+reason = "the mask is launched on the same jtag_tck edge as clear_toggle_q, and clk reads it only after the toggle has passed both stages of tm_sync and the change detection in tm_status, two clk cycles or more after that edge; set_max_delay 8.0 from jtag_tck to clk in constraints/trch_mux.sdc bounds the mask to 8 ns, so it has settled by then"
 
 # Power over the workload's burst, at most 64 mW: 21% below release 1.1's 80.94 mW, the aim of the clock gates
 # that synthesis infers. The bound for the BIST run is held by make signoff (BIST_POWER_MAX in backend.mk), since
