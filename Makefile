@@ -79,7 +79,7 @@ cases:
 
 # Testbench on the RTL
 bench:
-	signoff run signoff/trch_mux.toml --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(DESIGN)/6_stitch.v
@@ -90,7 +90,7 @@ $(DESIGN)/6_stitch.v: $(DESIGN)/6_stitch.odb
 # Sign-off of constraints and taps on the placed design
 PLACED ?= $(DESIGN)/6_stitch.def
 early: $(PLACED)
-	signoff run signoff/trch_mux.toml --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
 $(DESIGN)/6_stitch.def: $(DESIGN)/6_stitch.odb
 $(DESIGN)/7_dpl.def: $(DESIGN)/7_dpl.odb
@@ -185,4 +185,4 @@ layout-checks:
 layout-checks-selftest:
 	python3 scripts/layout_checks_selftest.py --def $(LAYOUT_DEF) --spef $(LAYOUT_SPEF) --scan-def $(SCAN_DEF) \
 	  --floorplan-log $(FLOORPLAN_LOG) --map $(SPARE_MAP) --work $(CHECKS_DIR)/selftest --router "$(PNR)"
-include eco1.mk
+include eco2.mk

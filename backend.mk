@@ -128,20 +128,21 @@ views-readback:
 # run takes the BIST run's activity for the static drop with BIST running. Both runs' drop maps then join
 # the views, and the views are read back.
 SIGNOFF_CONFIG := signoff/trch_mux.toml
-.PHONY: signoff signoff-trch_mux
+SIGNOFF_NAME := trch_mux
+.PHONY: signoff signoff-design signoff-trch_mux
 # Power over the BIST run, at most 40% below release 1.1's 79.79 mW. The BIST run takes the sign-off's power and
 # ir checks alone (--only), which leave the configuration's goals out, so this bound is held here.
 BIST_POWER_MAX := 47.8
 
-signoff-trch_mux: $(DESIGN)/final.gds $(DESIGN)/final.png views
+signoff-design: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record | tee build/signoff.log; \
-	tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/trch_mux_bist \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record | tee build/signoff_$(SIGNOFF_NAME).log; \
+	tail -n 1 build/signoff_$(SIGNOFF_NAME).log | grep -q '^SIGNOFF PASS' || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME)_bist \
 	  -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns || status=1; \
-	python3 scripts/check_figure.py build/signoff/trch_mux_bist/report.json power_mw --max $(BIST_POWER_MAX) \
+	python3 scripts/check_figure.py build/signoff/$(SIGNOFF_NAME)_bist/report.json power_mw --max $(BIST_POWER_MAX) \
 	  --label "power over the BIST run" || status=1; \
-	for run in trch_mux trch_mux_bist; do \
+	for run in $(SIGNOFF_NAME) $(SIGNOFF_NAME)_bist; do \
 	  echo "== ir-views $$run"; \
 	  $(MAKE) --no-print-directory ir-views SIGNOFF_OUT=build/signoff/$$run || { echo "== ir-views FAILED"; status=1; }; \
 	done; \
@@ -151,9 +152,10 @@ signoff-trch_mux: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	done; \
 	exit $$status
 
-# Release 1.2's layout and its sign-off, then ECO 1 on it and its sign-off (eco1.mk)
+# Release 1.2's layout and its sign-off
+signoff-trch_mux:
+	$(MAKE) --no-print-directory signoff-design
+
+# Release 1.4: the patched copy's layout and its sign-off (eco2.mk)
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-trch_mux || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-eco2

@@ -48,6 +48,8 @@ set jtag_in [get_ports {jtag_tms jtag_tdi jtag_bsr_tdo}]
 set jtag_out [get_ports {jtag_tdo jtag_tdo_en jtag_bsr_capture jtag_bsr_shift jtag_bsr_update jtag_bsr_mode}]
 set_input_delay {*}$tck_at -max 16.0 $jtag_in
 set_input_delay {*}$tck_at -min 0.0 $jtag_in
+# jtag_bsr_mode comes from the instruction's update stage on the falling edge, so its budget runs from that edge
+# to the next rising one (4 ns after 20 ns of the 40 ns period).
 set_output_delay {*}$tck_at -max 16.0 $jtag_out
 set_output_delay {*}$tck_at -min 0.0 $jtag_out
 

@@ -731,10 +731,14 @@ shift in and out least significant bit first.
 
 With EXTEST or SAMPLE/PRELOAD selected, jtag_bsr_capture, jtag_bsr_shift and
 jtag_bsr_update are 1 while the TAP controller is in Capture-DR, Shift-DR and
-Update-DR, and jtag_tdo in Shift-DR follows jtag_bsr_tdo. jtag_bsr_mode is 1
-while EXTEST is the current instruction. While scan_mode is 1 all four
-jtag_bsr_ outputs are 0, so scan patterns that pass through the instruction
-register never reach the pad ring.
+Update-DR, and jtag_tdo in Shift-DR follows jtag_bsr_tdo. These three change
+on the rising edge of jtag_tck that enters the state. The instruction shifted
+in becomes the current instruction on the falling edge of jtag_tck in
+Update-IR, and jtag_bsr_mode is 1 while EXTEST is the current instruction, so
+it rises or falls on that falling edge. Test-Logic-Reset selects IDCODE from
+the rising edge that enters it, and jtag_bsr_mode falls on that edge. While
+scan_mode is 1 all four jtag_bsr_ outputs are 0, so scan patterns that pass
+through the instruction register never reach the pad ring.
 
 BIST_CTRL holds one bit, which Update-DR writes. A change from 0 to 1 starts
 a memory BIST run. A run starts only after the bit has been seen at 0 since

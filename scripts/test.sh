@@ -20,16 +20,17 @@ step() {
   fi
 }
 
-step bench signoff run signoff/trch_mux.toml --only lock,design,bench,coverage,mutants -j 8
-step place make place
-step stitch make stitch
-step equivalence make equiv
-step early make early PLACED=build/trch_mux/6_stitch.def
-step floorplan make check-floorplan PLACED=build/trch_mux/6_stitch.def
-step xprop-rtl make xprop-sim-rtl
-step review-traffic make review-traffic
-step eco1-bench make eco1-bench
-step eco1-unit env BUILD_DIR=build/eco1_front bash build/trch_mux_eco1/src/tests/unit/run_front.sh
+step source make eco2-src
+step bench signoff run signoff/trch_mux_eco2.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/signoff/trch_mux_eco2_tests
+step place make eco2-place
+step stitch make eco2-stitch
+step equivalence make eco2-equiv
+step early make eco2-early PLACED=build/trch_mux_eco2/6_stitch.def
+step floorplan make eco2-check-floorplan PLACED=build/trch_mux_eco2/6_stitch.def
+step xprop-rtl make eco2-xprop-sim-rtl
+step review-traffic make eco2-review
+step unit make eco2-unit
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
