@@ -398,13 +398,15 @@ Resets
 rst_n resets the clk domain. It is asserted asynchronously and released
 through a two-stage synchronizer, and must stay low for at least 16 clk
 cycles. jtag_trst_n resets the TAP asynchronously, must stay low for at least
-one jtag_tck cycle, and must be released while jtag_tms is 1.
+one jtag_tck cycle, and must be released while jtag_tms is 1. It must also be
+low while the chip's power-on reset is active, because the TAP has no other
+power-up reset.
 
 A reset of clk alone clears every configuration, open TTI and built frame,
 clears the STATUS flags and stops a BIST run, while the SRAM contents remain.
 You must write the configuration again after it. While rst_n is low and for
 two clk edges after it rises, s_axis_tready and eg_valid are 0 and slot
-requests are ignored. A reset of jtag_tck alone leaves the data path and a
+requests are ignored, and s_axis_tready is 0 for one edge more. A reset of jtag_tck alone leaves the data path and a
 running BIST undisturbed. The trch_mux interface document (section Resets)
 gives the full behaviour.
 
@@ -463,8 +465,10 @@ memories included, and is controlled through the TAP:
    at its functional frequency.
 3. Write 0 and then 1 into BIST_CTRL (instruction 0011). The change from 0 to
    1 starts the run.
-4. After about 45,000 clk cycles, read BIST_RESULT (instruction 0100) until
-   done (bit 15) is 1. Bits 14:0 hold one fail bit a memory.
+4. Done rises 44,257 or 44,258 clk cycles after the rising edge of jtag_tck
+   that ends Update-DR of the BIST_CTRL write. Read BIST_RESULT (instruction
+   0100) from then on until done (bit 15) is 1, which it shows up to two
+   jtag_tck cycles after it rose. Bits 14:0 hold one fail bit a memory.
 
 BIST destroys the memory contents, so you must write the configuration again
 after a run.

@@ -192,8 +192,9 @@ through a two-stage synchronizer, so the logic leaves reset on the second
 rising edge of clk after rst_n rises. Its minimum length is 16 clk cycles,
 which also covers three jtag_tck cycles. While rst_n is low or the release
 is still in the synchronizer, s_axis_tready and eg_valid are 0 and slot
-requests are ignored. A word or request in the first cycle after the
-release is taken normally.
+requests are ignored. A slot request in the first cycle after the release is
+taken normally. s_axis_tready rises at the end of that cycle, so the first
+word is taken in the second.
 
 A reset of clk alone has these effects:
 
@@ -202,7 +203,8 @@ A reset of clk alone has these effects:
 * Every open TTI and every built frame is lost. Slot requests are answered
   as unbuilt frames until frames are built again.
 * Ingress discards the words up to the next tlast unless the first word it
-  takes is a valid header, because the MAC may be in mid-packet.
+  takes is a valid header, because the MAC may be in mid-packet, and sets
+  hdr_error when it discards them.
 * The STATUS flags are cleared.
 * A BIST run in progress stops, and BIST_RESULT reads done 0, busy 0 and no
   fails. A start request that is pending in the TAP is not taken. You start
@@ -210,7 +212,8 @@ A reset of clk alone has these effects:
 
 jtag_trst_n resets the TAP asynchronously. Its minimum length is one
 jtag_tck cycle. It puts the TAP in Test-Logic-Reset with IDCODE selected and
-clears BIST_CTRL. A reset of jtag_tck alone does not disturb the data path.
+clears BIST_CTRL. jtag_trst_n must be low while the chip's power-on reset is
+active, because the TAP has no other power-up reset. A reset of jtag_tck alone does not disturb the data path.
 A BIST run in progress goes on, and its result can be read after the reset.
 A start request written less than three clk cycles before jtag_trst_n may or
 may not start a run, and BIST_RESULT shows which.
@@ -223,12 +226,26 @@ Ingress
 
 s_axis_tdata is taken when s_axis_tvalid and s_axis_tready are both 1.
 s_axis_tready is 0 during reset and while a memory BIST runs. Otherwise it
-drops only while the lane that holds the current transport block has no
-room, while a TrCH write waits for a frame build of its cell, or on the last
-word of a TTI while its lane holds three TTIs (see `Shared resources`_).
-Ingress never waits for a free lane. Ingress holds two words, so a word that
-has to wait is taken, and so is the word after it, before s_axis_tready
-drops.
+drops only in these cases:
+
+* while the lane that holds the current transport block has no room;
+* while a TrCH write is checked against the other TrCHs' entries, at most 43
+  cycles after its last word;
+* while a TrCH write waits for a frame build of its cell;
+* while the TTI header of a first packet is checked, at most 7 cycles after
+  its tenth TTI word, or after its last word if it ends sooner;
+* on the last word of a TTI while its lane holds three TTIs (see `Shared
+  resources`_).
+
+A bound of k cycles after a word taken at rising edge n means that a word
+offered after it is taken at edge n + k + 1 or earlier. A frame build reads
+the parameter table in two consecutive cycles for each enabled TrCH of its
+cell, and these reads win the table's port. Each one that falls into a check
+lengthens it by a cycle, and two cycles more can follow while the table
+writes of the TrCH write are pending, so with builds running the bounds are
+57 cycles for a TrCH write and 9 for a TTI header. Ingress never waits for a
+free lane. Ingress holds two words, so a word that has to wait is taken, and
+so is the word after it, before s_axis_tready drops.
 
 Every packet takes effect, and sets its flags, at most 256 cycles after its
 last word is taken. A TrCH write that waits for a build takes effect at most
@@ -325,9 +342,10 @@ A write that disables the TrCH is always accepted. It drops any TTI of
 that TrCH and frees its lane, with no flag, and the TrCH leaves its cell's
 frames from the next build on, so the TrCHs after it move up.
 
-A TrCH write waits, with s_axis_tready at 0 after its last word, while a
-frame build is in progress for the cell named in the old or the new entry.
-It applies from the next build. A TrCH's position in its cell's frame
+After the last word of a TrCH write, ingress takes the two words after it
+and then holds s_axis_tready at 0 while the write is checked and while it
+waits for a build. It waits while a frame build is in progress for the cell
+named in the old or the new entry, and applies from the next build. A TrCH's position in its cell's frame
 follows from the order fields: the TrCHs of a cell are taken in increasing
 order, each with alloc / F bits a frame.
 
@@ -373,7 +391,8 @@ write that enables the cell is rejected (cfg_reject, nothing stored) if U is
 not a multiple of 15 or is out of range, if base + ceil(U / 32) is above 512,
 or if the region overlaps the current, pending or either shadow region of
 another cell. So the regions of all cells add up to at most 512 words, and
-a region is reused only after its old owner's last frame in it has gone out.
+a region is reused only after its old owner's last frame in it has gone out
+and its next build into that buffer has started.
 
 Transport block
 ~~~~~~~~~~~~~~~
@@ -425,7 +444,9 @@ if it is outside its window (see `TTI window`_). A later packet is refused
 with tb_reject if its TrCH has no open TTI. A first packet whose TrCH still
 has an open TTI closes that TTI first (tti_closed), which frees its region,
 and is then checked as any other first packet. So a MAC that sends a TTI
-again after an error loses only that TTI.
+again after an error loses only that TTI. A first packet that fails several
+checks is refused by the first of tb_reject, tti_late, tti_early and no_lane,
+and sets that flag alone.
 
 A TTI with B = 0 needs no lane, and its frames carry DTX over the whole
 allocation without a flag. Otherwise the first packet takes a lane. Ingress
@@ -476,7 +497,9 @@ For each TTI the block computes, with X = B x (S + CRC length):
    (systematic, never punctured), 3n + 1 to stream 1 and 3n + 2 to stream 2,
    each with its own parameters. In every other case all bits form stream 0.
    A bit is punctured or repeated when e, after e-minus is taken off, is at
-   most 0, as 4.2.7.5 states.
+   most 0, as 4.2.7.5 states. e-ini, e-plus and e-minus must be those that
+   4.2.7 computes: 1 <= e-ini <= e-plus, and e-minus <= e-plus with
+   puncturing. Other values are forbidden.
 #. First DTX insertion with fixed positions (4.2.9.1): DTX marks are appended
    up to alloc bits. If rate matching gives more than alloc bits, the TTI
    keeps the first alloc bits and rm_overflow is set.
@@ -617,12 +640,22 @@ eg_overrun. The spreader must wait for eg_last.
 
 A request for slot 0 of frame m also starts the build of frame m + 1 of that
 cell into frame buffer (m + 1) mod 2, whether frame m was built or not,
-except during a BIST run. A build for a cell whose current set (after the
-pending set has been applied) is disabled does nothing, and does not count
-as the cell's last build for the TTI window. Builds of different cells wait in
-request order. A build request for a cell whose previous build has not
-finished is ignored and sets build_overrun. A build takes about U cycles
-and some 40 more for each TrCH of the cell, well inside one frame.
+except during a BIST run. Builds of different cells wait in request order,
+with at most three ahead. A build request for a cell whose previous build has
+not finished is ignored and sets build_overrun.
+
+A build takes U + 9T + 5T' + 46 cycles from its turn in the queue, where T is
+the number of enabled TrCHs of the cell and T' the number of those whose TTI
+is in its buffer, so never more than U + 14T + 46, well inside one frame.
+Each cycle in which egress reads the same frame buffer meanwhile adds one,
+and a slot response reads 1 + ceil(U' / 240) cycles, where U' is the frame
+size of the cell that it answers.
+
+A build for a cell whose current set (after the pending set has been
+applied) is disabled writes no frame, so that frame is answered as unbuilt,
+and frees the cell's region in that frame buffer. It ends two cycles after
+its turn, holds no TrCH write, and does not count as the cell's last build
+for the TTI window.
 
 Shared resources
 ----------------
@@ -656,7 +689,10 @@ only once the block's last bit has been written.
    * - a cell write and a frame of that cell on air or being built
      - the write goes to the pending set, applied at the activation CFN
    * - a frame build and an egress read on one frame buffer
-     - the egress read wins, the build waits a cycle
+     - the egress read wins, the build waits a cycle. From the start of a
+       build until its end, requests for the frame that its buffer held and
+       for the frame being built are answered as unbuilt, and the older
+       frame stays so
    * - lane writes and a build read on one TTI buffer
      - the build read wins, the lanes take turns in round-robin order
    * - ingress writes and encoder reads on a code-block memory
@@ -756,7 +792,9 @@ the last reset of clk.
    * - 16
      - busy, a run is in progress
 
-The fail bits are valid while done is 1 and read 0 otherwise.
+The fail bits are valid while done is 1 and read 0 otherwise. At the end of
+a run one read can show busy and done both at 1, because the two bits cross
+separately. Done decides.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -831,7 +869,9 @@ A run tests every memory with March C- through the macros' BIST ports, with
 solid data backgrounds. It takes the groups one after the other: the
 code-block memories of all lanes through port A, the same through port B,
 the permutation memories, the parameter table, then each of the six 512x64
-memories alone. A run takes about 45,000 clk cycles. BIST destroys the
+memories alone. done rises 44,257 clk cycles after the rising edge of
+jtag_tck that ends Update-DR of the BIST_CTRL write, or one cycle later,
+because the start crosses a synchronizer. BIST destroys the
 memory contents, so after a run every configuration is invalid.
 
 .. list-table:: Memories and fail bits
