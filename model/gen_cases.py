@@ -831,7 +831,125 @@ def reset():
     return script
 
 
-CASES = [smoke, conv, turbo, cells, errors, workload, lanes, reset]
+# peak workload with frames going out
+
+# blocks and block size of each TTI, about 5% of the bits repeated
+PEAK_TURBO = (4, 389)
+PEAK_CONVOLUTIONAL = (2, 464)
+
+
+def peak():
+    script = Script("peak", 9, "peak workload with frames going out: every lane repeating while frame builds and slot reads of all four cells run")
+    for cell in range(4):
+        script.cell(cell, 2160, 68 * cell, 0x101 * (cell + 1) & 0x3FF, 0)
+        for pair in range(2):
+            number = 4 * cell + 2 * pair
+            script.trch(number, cell, 2 * pair, 8, TURBO, 16, cell, 256 * pair, 5120)
+            script.trch(number + 1, cell, 2 * pair + 1, 8, CONVOLUTIONAL_THIRD, 16, cell, 256 * pair + 160, 3072)
+    script.flags()
+
+    def cell_ttis(cell):
+        return [(number,) + (PEAK_TURBO if number % 2 == 0 else PEAK_CONVOLUTIONAL)
+                for number in range(4 * cell, 4 * cell + 4)]
+
+    # keep LANES TTIs open, one block from each in turn, and open the next as one closes
+    def send_ttis(ttis, cfn):
+        waiting = list(ttis)
+        open_ttis = []
+
+        def open_next():
+            while waiting and len(open_ttis) < model.LANES:
+                number, count, size = waiting.pop(0)
+                rest = script.tti(number, cfn, count, size, send=1)
+                if rest:
+                    open_ttis.append(rest)
+
+        open_next()
+        while open_ttis:
+            for rest in list(open_ttis):
+                script.send(rest.pop(0))
+                if not rest:
+                    open_ttis.remove(rest)
+                    open_next()
+
+    # send and code the TTIs of CFN 0 before the window
+    first = [tti for cell in range(4) for tti in cell_ttis(cell)]
+    send_ttis(first, 0)
+    script.idle()
+
+    # Build frames 5 and 6 of cells 0 to 2, and 6 and 7 of cell 3, which frees the
+    # regions of cell 3. The first request of each cell is unbuilt.
+    for cell in range(3):
+        script.request(cell, 0, 4)
+        script.request(cell, 0, 5)
+    script.request(3, 0, 5)
+    script.request(3, 0, 6)
+    script.flags("eg_unbuilt")
+
+    # read frame 5, and queue the later slot reads in spreader order
+    for slot in range(1, 15):
+        for cell in range(3):
+            script.request(cell, slot, 5)
+    queues = {cell: [(6, slot) for slot in range(15)] for cell in range(3)}
+    queues[3] = [(6, slot) for slot in range(1, 15)] + [(7, slot) for slot in range(15)]
+
+    def read(cell):
+        cfn, slot = queues[cell].pop(0)
+        script.request(cell, slot, cfn)
+
+    # Read the slots of every cell in turn while a build runs. The next cell to
+    # build reads to the end of its frame, so that its slot-0 request can follow
+    # the next TTIs at once.
+    def read_round(next_cell, count):
+        reads = {cell: 0 for cell in range(4)}
+        while True:
+            done = True
+            for cell in range(4):
+                queue = queues[cell]
+                if not queue or queue[0][1] == 0:
+                    continue
+                if cell == next_cell or reads[cell] < count:
+                    read(cell)
+                    reads[cell] += 1
+                    done = False
+            if done:
+                return
+
+    # Send the TTIs of CFN 8 one cell at a time. The build of a cell's frame 7
+    # frees its regions, and runs while the lanes code the cell before it.
+    second = {cell: cell_ttis(cell) for cell in range(4)}
+    burst = sum(script.coded(number, count, size) for cell in range(4) for number, count, size in second[cell])
+    script.start(burst)
+    send_ttis(second[3], 8)
+    for cell in range(4):
+        # slot 0 starts the build
+        read(cell)
+        read_round(cell + 1, 4)
+        # Frame 8 of cell 3 reads the TTIs sent first, which the model takes as
+        # written only once the lanes are seen idle. The lanes are idle by the end
+        # of the build, so one STATUS read does.
+        if cell == 2:
+            script.settle_builds()
+            script.idle()
+        if cell < 3:
+            send_ttis(second[cell], 8)
+    script.stop()
+    script.flags()
+
+    # read the rest of frames 6 and 7, then frame 8 of every cell
+    for cell in range(3):
+        queues[cell] += [(7, slot) for slot in range(15)]
+    for cell in range(4):
+        queues[cell] += [(8, slot) for slot in range(15)]
+    while any(queues.values()):
+        for cell in range(4):
+            if queues[cell]:
+                read(cell)
+    script.flags()
+    return script
+
+
+CASES = [smoke, conv, turbo, cells, errors, workload, lanes, reset, peak]
 
 
 def main(names):
