@@ -124,9 +124,10 @@ views-readback:
 
 # Sign-off from a clean checkout
 # Every step runs even after one fails, and the target fails if any did. Only a verdict of SIGNOFF PASS
-# passes, since an open item also exits 0. The whole run records its figures in runs/signoff.csv. The second
-# run takes the BIST run's activity for the static drop with BIST running. Both runs' drop maps then join
-# the views, and the views are read back.
+# passes, since an open item also exits 0. The whole run records its figures in runs/signoff.csv; its power
+# window is the peak workload's. Two more runs take the power and drop over the sustained workload's window,
+# which holds coding alone, and with BIST running. The three runs' drop maps then join the views, and the
+# views are read back.
 SIGNOFF_CONFIG := signoff/trch_mux.toml
 SIGNOFF_NAME := trch_mux
 .PHONY: signoff signoff-design signoff-trch_mux
@@ -142,7 +143,9 @@ signoff-design: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	  -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns || status=1; \
 	python3 scripts/check_figure.py build/signoff/$(SIGNOFF_NAME)_bist/report.json power_mw --max $(BIST_POWER_MAX) \
 	  --label "power over the BIST run" || status=1; \
-	for run in $(SIGNOFF_NAME) $(SIGNOFF_NAME)_bist; do \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME)_workload \
+	  -D power_run=test=workload,case=workload.hex || status=1; \
+	for run in $(SIGNOFF_NAME) $(SIGNOFF_NAME)_workload $(SIGNOFF_NAME)_bist; do \
 	  echo "== ir-views $$run"; \
 	  $(MAKE) --no-print-directory ir-views SIGNOFF_OUT=build/signoff/$$run || { echo "== ir-views FAILED"; status=1; }; \
 	done; \

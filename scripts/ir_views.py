@@ -66,12 +66,18 @@ def read_report(signoff):
     total = [item["text"] for item in power.get("items", []) if item.get("name") == "total"]
     if not total:
         raise InputError(f"{path}: no total line in the power check")
-    run = re.search(r"on the run (\S+), mode (\S+), corner ([^\s,]+)", total[0])
+    run = re.search(r"on the run (.+?), mode (\S+), corner ([^\s,]+)", total[0])
     if not run:
         raise InputError(f"{path}: cannot read the run from '{total[0]}'")
-    test = re.search(r"test=([^,]+)", run.group(1))
+    # Name the activity after its case file where the run has one, else after its test
+    test = re.search(r"test=([^,\s]+)", run.group(1))
+    case = re.search(r"case=([^,\s]+)", run.group(1))
+    if case:
+        label = os.path.splitext(os.path.basename(case.group(1)))[0]
+    else:
+        label = test.group(1) if test else run.group(1)
     return {"figures": figures, "run": run.group(1), "mode": run.group(2), "corner": run.group(3),
-            "label": test.group(1) if test else run.group(1), "inputs": report.get("inputs", {})}
+            "label": label, "inputs": report.get("inputs", {})}
 
 
 def read_voltages(path):

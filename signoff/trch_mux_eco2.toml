@@ -3,7 +3,7 @@ design = "build/trch_mux_eco2/src/design.json"
 
 [vars]
 layout = "build/trch_mux_eco2"
-power_run = "test=workload,case=workload.hex"
+power_run = "+test=workload +case=build/trch_mux_eco2/src/tests/cases/peak.hex"
 power_from = "burst_start_ns"
 power_to = "burst_end_ns"
 
@@ -101,16 +101,20 @@ scheme = "qualified"
 from = ["u_tap.clear_mask_q"]
 reason = "the mask is launched on the same jtag_tck edge as clear_toggle_q, and clk reads it only after the toggle has passed both stages of tm_sync and the change detection in tm_status, two clk cycles or more after that edge; set_max_delay 8.0 from jtag_tck to clk in constraints/trch_mux.sdc bounds the mask to 8 ns, so it has settled by then"
 
-# Power over the workload's burst, at most 64 mW: 21% below release 1.1's 80.94 mW, the aim of the clock gates
-# that synthesis infers. The bound for the BIST run is held by make signoff (BIST_POWER_MAX in backend.mk), since
-# that run takes the power and ir checks alone.
+# Power over the peak workload, at most 64 mW: 21% below release 1.1's 80.94 mW over the sustained workload, the
+# aim of the clock gates that synthesis infers. The bound for the BIST run is held by make signoff (BIST_POWER_MAX
+# in backend.mk), since that run takes the power and ir checks alone.
 [[goal]]
 figure = "power_mw"
 max = 64
 
-# Power on the workload's burst, with every lane busy, fed at the chip's TopMetal2 taps
+# Power on the peak workload, fed at the chip's TopMetal2 taps
+# The window of peak.hex runs from its first ingress word after START to the STATUS read after STOP. In it every
+# lane repeats while frames of all four cells are built from the TTI buffers and read by slot requests. The
+# sustained workload's window (workload.hex) holds coding alone, since its slot requests follow STOP.
 # Each source is the middle of a supply pin, 10 um inside the die edge on the TopMetal1 strap under the tap.
-# The drop with BIST running takes the bist run and its span instead:
+# The drop over the sustained workload and with BIST running take those runs and spans instead:
+# -D power_run=test=workload,case=workload.hex
 # -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns
 [power]
 mode = "func"
