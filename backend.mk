@@ -126,25 +126,40 @@ views-readback:
 # Every step runs even after one fails, and the target fails if any did. Only a verdict of SIGNOFF PASS
 # passes, since an open item also exits 0. The whole run records its figures in runs/signoff.csv; its power
 # window is the peak workload's. Two more runs take the power and drop over the sustained workload's window,
-# which holds coding alone, and with BIST running. The three runs' drop maps then join the views, and the
+# which holds coding alone, and with BIST running, each against its own power bound. The three runs' drop maps then join the views, and the
 # views are read back.
 SIGNOFF_CONFIG := signoff/trch_mux.toml
 SIGNOFF_NAME := trch_mux
 .PHONY: signoff signoff-design signoff-trch_mux
-# Power over the BIST run, at most 40% below release 1.1's 79.79 mW. The BIST run takes the sign-off's power and
-# ir checks alone (--only), which leave the configuration's goals out, so this bound is held here.
+# Power over the sustained workload, at most 21% below release 1.1's 80.94 mW over the same window, the aim of the
+# clock gates that synthesis infers, and over the BIST run, at most 40% below release 1.1's 79.79 mW. These runs
+# take the sign-off's power and ir checks alone (--only), which leave the configuration's goals out, so the bounds
+# are held here.
+WORKLOAD_POWER_MAX := 64
 BIST_POWER_MAX := 47.8
+
+# Copy of the configuration with another power run and window
+# $(1) the run, $(2) and $(3) the FIGUREs that open and close its window, $(4) the copy's name
+POWER_CONFIGS := build/signoff_configs
+power_config = mkdir -p $(POWER_CONFIGS) && sed -E -e 's/^workload = .*/workload = "$(1)"/' \
+  -e 's/^from_ns = .*/from_ns = "$(2)"/' -e 's/^to_ns = .*/to_ns = "$(3)"/' $(SIGNOFF_CONFIG) > $(POWER_CONFIGS)/$(4).toml \
+  && test $$(grep -c -E '^(workload|from_ns|to_ns) = "' $(POWER_CONFIGS)/$(4).toml) -eq 3
 
 signoff-design: $(DESIGN)/final.gds $(DESIGN)/final.png views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record | tee build/signoff_$(SIGNOFF_NAME).log; \
 	tail -n 1 build/signoff_$(SIGNOFF_NAME).log | grep -q '^SIGNOFF PASS' || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME)_bist \
-	  -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns || status=1; \
+	$(call power_config,test=bist,bist_start_ns,bist_end_ns,$(SIGNOFF_NAME)_bist) || status=1; \
+	signoff run $(POWER_CONFIGS)/$(SIGNOFF_NAME)_bist.toml --only power,ir -j $(THREADS) \
+	  --out build/signoff/$(SIGNOFF_NAME)_bist || status=1; \
 	python3 scripts/check_figure.py build/signoff/$(SIGNOFF_NAME)_bist/report.json power_mw --max $(BIST_POWER_MAX) \
 	  --label "power over the BIST run" || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME)_workload \
-	  -D power_run=test=workload,case=workload.hex || status=1; \
+	$(call power_config,test=workload$(comma)case=workload.hex,burst_start_ns,burst_end_ns,$(SIGNOFF_NAME)_workload) \
+	  || status=1; \
+	signoff run $(POWER_CONFIGS)/$(SIGNOFF_NAME)_workload.toml --only power,ir -j $(THREADS) \
+	  --out build/signoff/$(SIGNOFF_NAME)_workload || status=1; \
+	python3 scripts/check_figure.py build/signoff/$(SIGNOFF_NAME)_workload/report.json power_mw \
+	  --max $(WORKLOAD_POWER_MAX) --label "power over the sustained workload" || status=1; \
 	for run in $(SIGNOFF_NAME) $(SIGNOFF_NAME)_workload $(SIGNOFF_NAME)_bist; do \
 	  echo "== ir-views $$run"; \
 	  $(MAKE) --no-print-directory ir-views SIGNOFF_OUT=build/signoff/$$run || { echo "== ir-views FAILED"; status=1; }; \

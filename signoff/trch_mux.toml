@@ -3,9 +3,6 @@ design = "design.json"
 
 [vars]
 layout = "build/trch_mux"
-power_run = "+test=workload +case=tests/cases/peak.hex"
-power_from = "burst_start_ns"
-power_to = "burst_end_ns"
 
 [files]
 synth = "build/trch_mux/1_synth.v"
@@ -89,26 +86,20 @@ scheme = "qualified"
 from = ["u_tap.clear_mask_q"]
 reason = "the mask is launched on the same jtag_tck edge as clear_toggle_q, and clk reads it only after the toggle has passed both stages of tm_sync and the change detection in tm_status, two clk cycles or more after that edge; set_max_delay 8.0 from jtag_tck to clk in constraints/trch_mux.sdc bounds the mask to 8 ns, so it has settled by then"
 
-# Power over the peak workload, at most 64 mW: 21% below release 1.1's 80.94 mW over the sustained workload, the
-# aim of the clock gates that synthesis infers. The bound for the BIST run is held by make signoff (BIST_POWER_MAX
-# in backend.mk), since that run takes the power and ir checks alone.
-[[goal]]
-figure = "power_mw"
-max = 64
-
 # Power on the peak workload, fed at the chip's TopMetal2 taps
-# The window of peak.hex runs from its first ingress word after START to the STATUS read after STOP. In it every
-# lane repeats while frames of all four cells are built from the TTI buffers and read by slot requests. The
-# sustained workload's window (workload.hex) holds coding alone, since its slot requests follow STOP.
+# The window is the build of cell 0's frame 7 in peak.hex, from 645 to 2,905 clk cycles after its throughput window
+# opens at 290,372 ns (tests/power/README.rst). In it every lane repeats while the build reads the TTI buffers and
+# writes a frame buffer, and slot requests of all four cells are read, so it draws the most of the windows measured.
+# The power bounds over the sustained workload (64 mW) and the BIST run are held by make signoff (backend.mk),
+# since those runs take the power and ir checks alone.
 # Each source is the middle of a supply pin, 10 um inside the die edge on the TopMetal1 strap under the tap.
-# The drop over the sustained workload and with BIST running take those runs and spans instead:
-# -D power_run=test=workload,case=workload.hex
-# -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns
+# make signoff takes the sustained workload's window and the BIST run with copies of this file whose workload,
+# from_ns and to_ns name those runs and their windows.
 [power]
 mode = "func"
-workload = "$power_run"
-from_ns = "$power_from"
-to_ns = "$power_to"
+workload = "+test=workload +case=tests/cases/peak.hex"
+from_ns = 295621
+to_ns = 314013
 sources.VDD = [
   ["TopMetal1", 285.08, 1785.5],
   ["TopMetal1", 885.08, 10.0],
