@@ -12,122 +12,100 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-The block to integrate is release 1.3 (commit 89349b9): release 1.2 with
-metal-only ECO 1, which changes how ingress chooses a lane for a new TTI
-(the trch_mux interface document, lane choice). ``make signoff`` from a clean
-checkout builds release 1.2's layout and then the ECO on it; both whole
-sign-offs and the release run of trch_mux_eco1 on that build ended in SIGNOFF
-PASS (runs/release_1_3.rst). Release 1.3's hand-off views are in
-build/trch_mux_eco1/views, and release 1.2's in build/trch_mux/views of the
-same build. The figures below are release 1.2's where the section on release
-1.3 gives no other. The sign-off runs named here are the whole sign-offs
-(``trch_mux`` for release 1.2, ``trch_mux_eco1`` for release 1.3) and their
-power and IR runs with the BIST activity (``trch_mux_bist`` and
-``trch_mux_eco1_bist``).
+The block to integrate is release 1.4: release 1.2's RTL with ECO 1, which
+changes how ingress chooses a lane for a new TTI (the trch_mux interface
+document, section Transport block), and ECO 2, which makes the TAP take a new
+instruction on the falling edge of jtag_tck in Update-IR (section TAP), laid
+out afresh. ``make signoff`` builds it into build/trch_mux_eco2, and its
+hand-off views are in build/trch_mux_eco2/views. The sign-off runs named here
+are the whole sign-off of release 1.4 (``trch_mux_eco2``, power over the
+peak workload) and its power and IR runs over the sustained workload
+(``trch_mux_eco2_workload``) and with BIST running (``trch_mux_eco2_bist``).
+The figures below are release 1.4's.
 
-Release 1.3
+Release 1.4
 -----------
 
-ECO 1 uses 148 spare cells of release 1.2's layout and new routes on Metal2
-to Metal5. No cell was added, moved, resized or removed, and the clock tree,
-the scan chains, the pins and the outline are those of release 1.2.
+Release 1.4 is a new layout, so every mask and every view changed. The
+ports, their pins, their order on each edge and the outline are those of
+release 1.3 (the sign-off's frozen check against release 1.2's layout, which
+release 1.3 kept), and so are the supply taps. What the block does at its
+ports differs from release 1.3 only at jtag_bsr_mode, which now rises or
+falls on the falling edge of jtag_tck in Update-IR, half a cycle before
+release 1.3's. Its output budget is counted as before, from the rising edge,
+so it must reach its load within 4 ns of that falling edge.
 
-.. list-table:: Masks, release 1.3 against release 1.2
-   :header-rows: 1
-
-   * - layers
-     - change
-   * - Metal2, Metal3, Metal4, Metal5 (drawing and fill)
-     - changed
-   * - Via1, Via2, Via3, Via4
-     - changed
-   * - Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2
-     - unchanged
-   * - wells, Activ, GatPoly, implants, Cont, and the Activ and GatPoly fill
-     - unchanged
-
-``make eco1-masks`` compares the two GDS files layer by layer.
-
-.. list-table:: Views, release 1.3 against release 1.2
-   :header-rows: 1
-
-   * - view
-     - change
-   * - GDS (trch_mux.gds)
-     - the masks above
-   * - LEF abstract (trch_mux.lef)
-     - the same size, signal pins (with their antenna figures) and supply
-       pins; the obstructions follow the new routes
-   * - netlists (trch_mux.v, trch_mux_pg.v)
-     - the spare cells taken now drive the new logic; the old choice's gates
-       stay, their outputs unloaded
-   * - parasitics (trch_mux_slow/typical/fast.spef)
-     - changed with the routes
-   * - timing models (trch_mux_MODE_CORNER.lib)
-     - made again from the new layout; the files differ from release 1.2's,
-       and no arc was compared with release 1.2's one by one
-   * - constraints (trch_mux_func.sdc, trch_mux_shift.sdc)
-     - the same budgets; the register that serves as each port's reference
-       pin (the one nearest the mean clock arrival) may differ
-   * - spare map (trch_mux_spare_cells.csv)
-     - unchanged; runs/eco_1_spares.csv lists the 148 spares that the ECO
-       took
-   * - drop maps, clock latency
-     - remade on the new layout
-
-.. list-table:: Figures of release 1.3 that differ from release 1.2
+.. list-table:: Figures of release 1.4 against release 1.3
    :header-rows: 1
 
    * - figure
+     - release 1.4
      - release 1.3
-     - release 1.2
      - sign-off run or check
-   * - setup, slow corner, func
-     - +0.239 ns
-     - +0.760 ns
-     - trch_mux_eco1 slack
-   * - hold, fast corner, shift
-     - +0.101 ns
-     - +0.102 ns
-     - trch_mux_eco1 slack
-   * - power over the workload
+   * - setup, slow corner
+     - func +0.590 ns, shift +0.141 ns
+     - func +0.239 ns, shift +1.569 ns
+     - trch_mux_eco2 slack
+   * - hold, fast corner
+     - shift +0.089 ns, func +0.097 ns
+     - shift +0.101 ns, func +0.122 ns
+     - trch_mux_eco2 slack
+   * - power over the peak workload (first build of peak.hex)
+     - 68.43 mW
+     - 68.50 mW
+     - trch_mux_eco2 power; release 1.3 by ``--only power,ir``
+   * - power over the sustained workload (workload.hex)
+     - 51.59 mW
      - 52.03 mW
-     - 52.00 mW
-     - trch_mux_eco1 power
+     - trch_mux_eco2_workload power
    * - power over the BIST run
+     - 22.86 mW
      - 23.62 mW
-     - 23.60 mW
-     - trch_mux_eco1_bist power
-   * - static drop, workload, VDD and VSS
+     - trch_mux_eco2_bist power
+   * - static drop, peak workload, VDD and VSS
+     - 4.19 and 4.27 mV (0.349% and 0.356%)
+     - 4.11 and 4.47 mV (0.343% and 0.373%)
+     - trch_mux_eco2 ir
+   * - static drop, sustained workload, VDD and VSS
+     - 3.96 and 3.68 mV (0.330% and 0.307%)
      - 3.79 and 3.71 mV (0.316% and 0.309%)
-     - the same
-     - trch_mux_eco1 ir
+     - trch_mux_eco2_workload ir
    * - static drop, BIST, VDD and VSS
+     - 1.44 and 1.85 mV (0.120% and 0.154%)
      - 1.70 and 1.56 mV (0.142% and 0.130%)
-     - 1.70 and 1.56 mV (0.141% and 0.130%)
-     - trch_mux_eco1_bist ir
+     - trch_mux_eco2_bist ir
+   * - clk skew, slow and fast corner
+     - 0.215 and 0.096 ns
+     - 0.224 and 0.099 ns
+     - ``make layout-checks``
+   * - memory clock lead, slow and fast corner
+     - 0.435 to 0.556 ns, 0.175 to 0.230 ns
+     - 0.42 to 0.60 ns, 0.16 to 0.25 ns
+     - ``make layout-checks``
    * - free spare cells
-     - 1.54% of the logic instances, every cell within 143.0 um of a group
-       with a free spare
-     - 1.72%, 141.4 um
-     - ``make signoff-eco1`` (layout checks)
-   * - whole TTIs back to back (S8), coded bits a cycle
-     - 5.70
-     - 3.90
-     - trch_mux_eco1 bench, lanes run
+     - 1.73% of the logic instances, every cell within 141.3 um of a group
+     - 1.54%, 143.0 um
+     - ``make layout-checks``
+   * - decap
+     - 70.5% of the free row area
+     - 70.6%
+     - ``make layout-checks``
+   * - scan chain 8
+     - 110 flip-flops, seven on the falling edge
+     - 109, two on the falling edge
+     - scan_chains.rpt, ``make scan-sim``
+   * - cells from synthesis
+     - 66,104 (63,352 logic cells)
+     - 66,152 (63,446)
+     - trch_mux_eco2 size
 
-The clock skew (0.224 ns slow) and the memories' clock leads (0.42 to 0.60
-ns slow, 0.16 to 0.25 ns fast) are the same as release 1.2's. To rebuild
-release 1.2 alone, clone the repository, check out 417dfbc, make build/
-empty and run ``make signoff``; a build of release 1.3 also holds release
-1.2's layout and views under build/trch_mux.
+To rebuild release 1.3, clone the repository, check out 89349b9, make build/
+empty and run ``make signoff``. Release 1.2 is commit 417dfbc.
 
 From release 1.1 (commit 5e14906) to 1.2 the block gates the clocks of its
 load-enable registers and of its lanes' logic over BIST. The pins did not
 change: the same 151 signal pins and two supplies, with the same names,
 directions, layers and rectangles in the LEF abstract, and the same outline.
-The abstract's antenna figures and its obstructions changed with the new
-routing, as did the power, IR, clock latency and timing views given below.
 
 Outline and pins
 ----------------
@@ -143,8 +121,9 @@ from the origin along the edge.
 
 .. include:: integration_pins.rst
 
-``make pin-table`` writes this table, the supply taps and the macro
-positions from ``build/trch_mux/final.def``.
+``make pin-table DESIGN=build/trch_mux_eco2`` writes this table, the supply
+taps and the macro positions from release 1.4's final DEF. They are the same
+as release 1.3's.
 
 Macros
 ~~~~~~
@@ -209,9 +188,15 @@ times the power of the peak workload, which runs every lane with repetition
 while the TTI and frame buffers are busy. The drop is proportional to the
 load current, so the sign-off applies 1.6% at the workload's own power. Power
 is taken at the typical corner (1.2 V, 25 C) in func mode, with the activity
-of the testbench run. Because the chip's own drop from its bumps to the taps
-adds to the block's, the last column gives the share of the 2% that the block
-uses at 1.25 times its power.
+of a testbench run. The peak workload is the first frame build of the case
+peak.hex (295,621 to 314,013 ns of the run ``+test=workload
++case=tests/cases/peak.hex``), in which all three lanes code TTIs with
+repetition while the build reads a TTI buffer and writes a frame buffer and
+slot requests of all four cells are read. The sustained workload
+(workload.hex, 10,905 to 91,171 ns) holds coding alone, since its slot
+requests come after its window. Because the chip's own drop from its bumps to
+the taps adds to the block's, the last column gives the share of the 2% that
+the block uses at 1.25 times its power.
 
 .. list-table:: Power and static IR drop
    :header-rows: 1
@@ -224,47 +209,65 @@ uses at 1.25 times its power.
      - of 1.2 V
      - worst point (um)
      - share of the 2%
-   * - sustained workload (test=workload)
-     - trch_mux
-     - 52.00
+   * - peak workload, first build of peak.hex
+     - trch_mux_eco2
+     - 68.43
      - VDD
-     - 3.79
-     - 0.316%
-     - 200.2, 257.0
-     - 19.7%
-   * - sustained workload (test=workload)
-     - trch_mux
-     - 52.00
+     - 4.19
+     - 0.349%
+     - 326.2, 392.6
+     - 21.8%
+   * - peak workload, first build of peak.hex
+     - trch_mux_eco2
+     - 68.43
      - VSS
-     - 3.71
-     - 0.309%
-     - 1779.1, 1553.1
-     - 19.3%
-   * - memory BIST (test=bist)
-     - trch_mux_bist
-     - 23.60
+     - 4.27
+     - 0.356%
+     - 1804.8, 1130.6
+     - 22.2%
+   * - sustained workload (workload.hex)
+     - trch_mux_eco2_workload
+     - 51.59
      - VDD
-     - 1.70
-     - 0.141%
-     - 828.2, 756.6
-     - 8.8%
-   * - memory BIST (test=bist)
-     - trch_mux_bist
-     - 23.60
+     - 3.96
+     - 0.330%
+     - 653.2, 1550.0
+     - 20.6%
+   * - sustained workload (workload.hex)
+     - trch_mux_eco2_workload
+     - 51.59
      - VSS
-     - 1.56
-     - 0.130%
-     - 1812.5, 1372.1
-     - 8.1%
+     - 3.68
+     - 0.307%
+     - 170.4, 1318.8
+     - 19.2%
+   * - memory BIST (test=bist)
+     - trch_mux_eco2_bist
+     - 22.86
+     - VDD
+     - 1.44
+     - 0.120%
+     - 18.5, 846.1
+     - 7.5%
+   * - memory BIST (test=bist)
+     - trch_mux_eco2_bist
+     - 22.86
+     - VSS
+     - 1.85
+     - 0.154%
+     - 1801.7, 827.4
+     - 9.7%
 
-Of the workload's power, 24.04 mW is in the clock network (the sign-off's
-own split; its tree buffers alone 21.73 mW), 2.49 mW in the SRAMs and
-0.11 mW is leakage; release 1.1 drew 80.94 mW. BIST draws 23.60 mW, 7.65 mW
-of it in the SRAMs (release 1.1: 79.79 mW), since over a memory test only
-the memories, their wrappers and the free-running registers clock. The worst
-VDD point lies near the south-west corner over the workload, and the worst
-VSS point near the north edge east of the lanes (each at a fill or decap
-cell; the coordinates are those of the cell's origin).
+Budget your supply for 68.43 mW while frames are built and every lane codes,
+and 51.59 mW while the lanes code alone. Over the peak workload 27.25 mW is in
+the clock network (the sign-off's own split), 13.86 mW in the SRAMs, whose
+TTI buffer and frame buffer are accessed every cycle of a build, and 0.11 mW
+is leakage. The frame builder alone draws 12.70 mW over a build and 0.70 mW
+over the sustained workload. BIST draws 22.86 mW, since over a memory test
+only the memories, their wrappers and the free-running registers clock. The
+worst points lie at a fill, decap or buffer cell (the coordinates are those
+of the cell's origin). runs/power_window.rst compares the windows on this
+layout and on release 1.3's.
 
 ``make ir-views SIGNOFF_OUT=build/signoff/RUN`` writes, for one sign-off
 run, ``trch_mux_ir_ACTIVITY.csv`` with the worst drop of each rail and
@@ -283,8 +286,8 @@ the clock pin to the block's registers given below. Inside, most registers
 sit behind one to three clock gates (a unit's, a lane's second one and one
 that synthesis inferred), which the latency includes. For the memories' input
 hold, each SRAM's clock arrives before the mean clock of the registers that
-exchange data with it, by 0.42 to 0.60 ns at the slow corner and 0.16 to
-0.25 ns at the fast corner (``make layout-checks`` on this layout).
+exchange data with it, by 0.435 to 0.556 ns at the slow corner and 0.175 to
+0.230 ns at the fast corner (``make layout-checks`` on this layout).
 
 .. list-table:: Clock latency from the clock pin, func mode, propagated
    :header-rows: 1
@@ -297,33 +300,33 @@ exchange data with it, by 0.42 to 0.60 ns at the slow corner and 0.16 to
      - fast min (ns)
      - fast max (ns)
    * - clk
-     - flip-flops, the 254 spare flip-flops among them
-     - 12,660
-     - 2.148
-     - 2.663
-     - 0.949
-     - 1.183
+     - flip-flops, the 252 spare flip-flops among them
+     - 12,658
+     - 2.123
+     - 2.605
+     - 0.920
+     - 1.140
    * - clk
      - SRAM clock pins (A_CLK, B_CLK)
      - 16
-     - 1.765
-     - 2.159
-     - 0.786
-     - 0.961
+     - 1.706
+     - 2.116
+     - 0.758
+     - 0.915
    * - jtag_tck (rising edge)
      - flip-flops
-     - 107
-     - 0.757
-     - 0.895
-     - 0.328
-     - 0.394
+     - 103
+     - 0.837
+     - 0.987
+     - 0.368
+     - 0.437
    * - jtag_tck (falling edge)
-     - u_tap.tdo_q, u_tap.tdo_en_q
-     - 2
-     - 0.769
-     - 0.870
-     - 0.337
-     - 0.385
+     - u_tap.extest_q, u_tap.ir_update_q[3:0], u_tap.tdo_q, u_tap.tdo_en_q
+     - 7
+     - 0.836
+     - 0.987
+     - 0.370
+     - 0.438
 
 Min is the earliest arrival and max the latest, with the 5% OCV derates and
 the extracted parasitics of the final layout. ``make clock-latency`` measures
@@ -387,7 +390,10 @@ sg13g2_buf_2 driver.
      - 50
 
 jtag_tdo and jtag_tdo_en are launched on the falling edge of jtag_tck and
-captured by the chip on the next rising edge. In shift mode the data ports
+captured by the chip on the next rising edge. jtag_bsr_mode is also launched
+on the falling edge (in Update-IR), and its budget is counted from the rising
+edge as for the other outputs, so it must reach its load within 4 ns of the
+falling edge. In shift mode the data ports
 keep the same absolute budgets against the 40 ns clock. scan_out is held at
 0 in func mode and has no budget there. rst_n and jtag_trst_n have no budget
 against a clock. Each must reach its registers within 8 ns of the pin.
@@ -441,9 +447,11 @@ test input of every clock gate, so that in shift every register clocks.
    * - 8
      - [8]
      - jtag_tck
-     - 109, with u_tap.tdo_en_q and u_tap.tdo_q (falling edge) at its head
+     - 110, with the TAP's seven falling-edge flip-flops at its head
+       (u_tap.extest_q, u_tap.ir_update_q[0] to [3], u_tap.tdo_en_q,
+       u_tap.tdo_q)
 
-The flow writes the chain order into ``build/trch_mux/scan_chains.rpt``. The
+The flow writes the chain order into ``build/trch_mux_eco2/scan_chains.rpt``. The
 scan shift simulation of the routed netlist (``make scan-sim``) is described
 in the Scan shift simulation guide of the tests.
 
@@ -508,10 +516,9 @@ Shift-DR.
 Spare cells and decap
 ---------------------
 
-The block contains 1,397 spare cells in 127 groups: 126 on a grid of 14 by 9
-points, about 200 um apart, and one more (group 90_00) where a memory pushed
-a grid group aside, so every logic cell lies within 150 um of a group. Each
-group holds the same 11 cells.
+The block contains 1,386 spare cells in 126 groups on a grid of 14 by 9
+points, about 200 um apart, so every logic cell lies within 150 um of a group
+(the farthest at 142.3 um). Each group holds the same 11 cells.
 
 .. list-table::
    :header-rows: 1
@@ -539,15 +546,15 @@ reset held inactive. A metal-only ECO disconnects the inputs of the spare
 cells that it uses from their tie cells, connects them to the changed logic,
 and reroutes only the changed nets, so the base layers stay as they are.
 
-``make layout-checks`` on this layout reports the spare cells at 1.72% of the
-logic instances, the farthest logic cell 141.4 um from a group, and decap in
-70.6% of the row area that logic leaves free.
+``make layout-checks`` on this layout reports the spare cells at 1.73% of the
+logic instances, the farthest logic cell 141.3 um from a group, and decap in
+70.5% of the row area that logic leaves free.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into
-``build/trch_mux/views``. It empties the folder first, so you must run ``make
+``make eco2-views`` writes the views from the final database into
+``build/trch_mux_eco2/views``. It empties the folder first, so you must run ``make
 clock-latency`` and ``make ir-views`` after it. Each timing model and each parasitics file is
 written in a run of the router with only its own corner and mode loaded, because with
 several corners loaded the fast model takes the slow corner's delays and hides
@@ -584,7 +591,7 @@ the input drivers, so that the chip's own drivers enter the arcs.
    * - trch_mux_spare_cells.csv
      - spare-cell map
      -
-   * - trch_mux_ir_workload.*, trch_mux_ir_bist.*
+   * - trch_mux_ir_peak.*, trch_mux_ir_workload.*, trch_mux_ir_bist.*
      - IR summary, power figures and drop maps
      - func, typical
    * - trch_mux_clock_latency_slow.txt, _fast.txt
@@ -632,15 +639,15 @@ fails on a mismatch or on anything that it cannot read:
      - fast setup
      - fast hold
    * - func
-     - 0.872 (flow 0.872)
-     - 0.211
-     - 2.928
-     - 0.115
+     - 0.868 (flow 0.868)
+     - 0.220
+     - 3.002
+     - 0.100
    * - shift
-     - 1.702
-     - 0.316
-     - 3.406
-     - 0.108
+     - 0.424
+     - 0.324
+     - 3.396
+     - 0.105
 
 These checks do not cover the following, which remain with the chip:
 
