@@ -275,3 +275,27 @@ earlier draw, is now mutant 100 (``tm_lane.sv`` line 557, quiet stuck at 0
 in ``!quiet``, in the enable of the lane's u_cg). It holds u_cg open, which
 costs power, and the reason given for 97 stands; as there, it is not
 proved. No new survivor came with the change.
+
+Release 1.4
+-----------
+
+The whole sign-off of trch_mux_eco2 and its release run caught 26 of 30 and
+16 of 20 in control logic, with 2 others proved equivalent and none set
+aside. The survivors are the seven above (4, 14, 18, 21, 100, 104 and 111, at
+the line numbers of the patched copy) and mutant 90, ``tm_tintlv.sv`` line
+692, lane 1's pm_men without reset. Release 1.3's runs set one mutant aside,
+and this one was not set aside here, for a reason that was not looked into.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test or reason
+   * - 90, ``tm_tintlv.sv`` line 692, lane 1's pm_men without reset
+     - equivalent by reasoning, not proved. Without its reset pm_men keeps
+       its power-up value while rst_n is low, and takes issue or fill_write
+       from the first clock edge after the release. pm_wen and pm_ren are
+       reset, so while pm_men may hold any value the permutation memory
+       neither reads nor writes, and no output can see it. No bench run was
+       written for it.
+
