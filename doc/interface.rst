@@ -773,7 +773,7 @@ in becomes the current instruction on the falling edge of jtag_tck in
 Update-IR, and jtag_bsr_mode is 1 while EXTEST is the current instruction, so
 it rises or falls on that falling edge. Test-Logic-Reset selects IDCODE from
 the rising edge that enters it, and jtag_bsr_mode falls on that edge. While
-scan_mode is 1 all four jtag_bsr_ outputs are 0, so scan patterns that pass
+scan_mode is 1 all four ``jtag_bsr_*`` outputs are 0, so scan patterns that pass
 through the instruction register never reach the pad ring.
 
 BIST_CTRL holds one bit, which Update-DR writes. A change from 0 to 1 starts

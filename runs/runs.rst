@@ -209,6 +209,18 @@ decisions.
      - 0 (router); sign-off drc passed with fill
      - release 1.2's cells: the sign-off's cell area of 1,553,878 um2 and the
        macros, 56.3%
+   * - release 1.4: release 1.2's RTL with ECO 1 and ECO 2 (the TAP's update
+       on the falling edge), laid out afresh, 3a6872f (``eco_2.rst``,
+       ``release_1_4.rst``)
+     - ECO, GDS, views, ``make signoff`` with the whole sign-off of
+       trch_mux_eco2
+     - +0.868 (sign-off +0.590 func, +0.141 shift)
+     - 0
+     - +0.100 (sign-off +0.089, shift)
+     - 0.0996 (24 tracks over on 24 edges after the global route's repair)
+     - 0 (router); sign-off drc passed with fill
+     - about 2,846,951 (the sign-off's cell area of 1,546,021 um2 and the
+       macros), 56.2% (51.82% at the floorplan)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow
