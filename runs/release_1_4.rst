@@ -165,7 +165,8 @@ Outside make
 
 - CI (.ci/run in a clean clone of a4e4dc6, with build/ a link to an empty
   folder and an empty HOME) passed 10 of 10 steps in 19 minutes, the bench,
-  coverage and mutants checks of trch_mux_eco2 among them.
+  coverage and mutants checks of trch_mux_eco2 among them, and again in a
+  clean clone of 8d08248 in 17 minutes.
 - The kit's antenna deck, with a diode counted only on its own net as 'signoff
   help closing' gives it, read release 1.4's GDS (build/trch_mux_eco2/final.gds)
   from 02:22 to 02:59: 31 rules, 0 markers.
