@@ -185,4 +185,4 @@ layout-checks:
 layout-checks-selftest:
 	python3 scripts/layout_checks_selftest.py --def $(LAYOUT_DEF) --spef $(LAYOUT_SPEF) --scan-def $(SCAN_DEF) \
 	  --floorplan-log $(FLOORPLAN_LOG) --map $(SPARE_MAP) --work $(CHECKS_DIR)/selftest --router "$(PNR)"
-include eco2.mk
+include eco3.mk

@@ -174,6 +174,6 @@ signoff-design: $(DESIGN)/final.gds $(DESIGN)/final.png views
 signoff-trch_mux:
 	$(MAKE) --no-print-directory signoff-design
 
-# Release 1.4: the patched copy's layout and its sign-off (eco2.mk)
+# Release 1.5: the patched copy's layout and its sign-off (eco3.mk)
 signoff:
-	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory signoff-eco3

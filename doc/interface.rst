@@ -386,6 +386,12 @@ on air. So a change of TFCI or frame size applies exactly from the frame
 with the activation CFN, and every slot of the frames before it keeps the
 old values.
 
+A build applies a cell write whose last word was taken at least four cycles
+before the build's turn in the queue. With no build ahead, the turn comes two
+cycles after the edge that samples the slot-0 request, so a write counts for
+that build if its last word is taken two edges or more before that edge. A
+later write stays pending for the cell's next build.
+
 The cell's region is ceil(U / 32) words from base in both frame buffers. A
 write that enables the cell is rejected (cfg_reject, nothing stored) if U is
 not a multiple of 15 or is out of range, if base + ceil(U / 32) is above 512,
@@ -644,7 +650,8 @@ except during a BIST run. Builds of different cells wait in request order,
 with at most three ahead. A build request for a cell whose previous build has
 not finished is ignored and sets build_overrun.
 
-A build takes U + 9T + 5T' + 46 cycles from its turn in the queue, where T is
+A build takes its turn whatever ingress carries: cell writes being checked
+do not hold it. It takes U + 9T + 5T' + 46 cycles from its turn, where T is
 the number of enabled TrCHs of the cell and T' the number of those whose TTI
 is in its buffer, so never more than U + 14T + 46, well inside one frame.
 Each cycle in which egress reads the same frame buffer meanwhile adds one,

@@ -20,17 +20,17 @@ step() {
   fi
 }
 
-step source make eco2-src
-step bench signoff run signoff/trch_mux_eco2.toml --only lock,design,bench,coverage,mutants -j 8 \
-  --out build/signoff/trch_mux_eco2_tests
-step place make eco2-place
-step stitch make eco2-stitch
-step equivalence make eco2-equiv
-step early make eco2-early PLACED=build/trch_mux_eco2/6_stitch.def
-step floorplan make eco2-check-floorplan PLACED=build/trch_mux_eco2/6_stitch.def
-step xprop-rtl make eco2-xprop-sim-rtl
-step review-traffic make eco2-review
-step unit make eco2-unit
+step source make eco3-src
+step bench signoff run signoff/trch_mux_eco3.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/signoff/trch_mux_eco3_tests
+step place make eco3-place
+step stitch make eco3-stitch
+step equivalence make eco3-equiv
+step early make eco3-early PLACED=build/trch_mux_eco3/6_stitch.def
+step floorplan make eco3-check-floorplan PLACED=build/trch_mux_eco3/6_stitch.def
+step xprop-rtl make eco3-xprop-sim-rtl
+step review-traffic make eco3-review
+step unit make eco3-unit
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
