@@ -9,7 +9,9 @@ ECO3_PATCHES := eco/lane_choice.patch eco/tap_update.patch eco/build_queue.patch
 ECO3_TREE := rtl tb tests model doc design.json
 ECO3_RTL := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL))
 ECO3_CONFIG := signoff/trch_mux_eco3.toml
-ECO3_MAKE = $(MAKE) --no-print-directory DESIGN=$(ECO3) RTL='$(ECO3_RTL)' SIGNOFF_CONFIG=$(ECO3_CONFIG)
+# The BIST fault run on the copy's netlist takes the copy's bench, whose source list eco_design.py moves
+ECO3_MAKE = $(MAKE) --no-print-directory DESIGN=$(ECO3) RTL='$(ECO3_RTL)' SIGNOFF_CONFIG=$(ECO3_CONFIG) \
+  BIST_FAULT_SOURCES=$(ECO3_SRC)/tests/bist_fault/netlist.f
 
 .PHONY: eco3-src eco3 eco3-gds eco3-views eco3-picture eco3-bench eco3-review eco3-unit signoff-eco3
 
@@ -29,7 +31,7 @@ $(ECO3)/src.done: $(ECO3)/src.inputs
 	  patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done
 	python3 scripts/eco_design.py --prefix $(ECO3_SRC) --design $(ECO3_SRC)/design.json \
-	  --patches $(ECO3_SRC)/tests/faults/*.patch
+	  --patches $(ECO3_SRC)/tests/faults/*.patch --lists $(ECO3_SRC)/tests/bist_fault/netlist.f
 	touch $@
 
 # Layout of the patched copy with the main flow
@@ -46,7 +48,7 @@ eco3-picture: $(ECO3)/src.done
 	$(ECO3_MAKE) picture
 
 # Steps of the main flow and its checks on the patched copy
-ECO3_STEPS := place stitch equiv early check-floorplan xprop-sim-rtl
+ECO3_STEPS := place stitch equiv early check-floorplan xprop-sim-rtl bist-fault-sim
 .PHONY: $(addprefix eco3-,$(ECO3_STEPS))
 $(addprefix eco3-,$(ECO3_STEPS)): eco3-%: $(ECO3)/src.done
 	$(ECO3_MAKE) $*

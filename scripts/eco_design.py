@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--prefix", required=True, help="the copy's folder, from the project's root")
     parser.add_argument("--design", required=True, help="the copy's design.json, rewritten in place")
     parser.add_argument("--patches", nargs="*", default=[], help="the copy's fault patches, rewritten in place")
+    parser.add_argument("--lists", nargs="*", default=[], help="the copy's source lists, rewritten in place")
     arguments = parser.parse_args()
     design = json.load(open(arguments.design))
     moved = move(design, arguments.prefix.rstrip("/"))
@@ -43,6 +44,15 @@ def main():
                       f"{match.group(1)} {match.group(2)}/{arguments.prefix.rstrip('/')}/", text, flags=re.M)
         open(path, "w").write(text)
         print(f"eco design: {path} patches files under {arguments.prefix}")
+
+    # Point the copy's source lists at its own files, so that its bench runs with its netlist
+    for path in arguments.lists:
+        lines = open(path).read().splitlines()
+        moved_lines = [f"{arguments.prefix.rstrip('/')}/{line}" if line.startswith(TREE) else line for line in lines]
+        if moved_lines == lines:
+            raise SystemExit(f"eco design: {path} names no file of the tree")
+        open(path, "w").write("\n".join(moved_lines) + "\n")
+        print(f"eco design: {path} lists files under {arguments.prefix}")
 
 
 if __name__ == "__main__":
