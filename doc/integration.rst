@@ -12,95 +12,107 @@ TopMetal1. TopMetal2 belongs to the chip.
 What the ports do is specified in the trch_mux interface document, and the
 inside of the block is described in the trch_mux design plan.
 
-The block to integrate is release 1.4: release 1.2's RTL with ECO 1, which
+The block to integrate is release 1.5: release 1.2's RTL with ECO 1, which
 changes how ingress chooses a lane for a new TTI (the trch_mux interface
-document, section Transport block), and ECO 2, which makes the TAP take a new
-instruction on the falling edge of jtag_tck in Update-IR (section TAP), laid
-out afresh. ``make signoff`` builds it into build/trch_mux_eco2, and its
-hand-off views are in build/trch_mux_eco2/views. The sign-off runs named here
-are the whole sign-off of release 1.4 (``trch_mux_eco2``, power over the
-peak workload) and its power and IR runs over the sustained workload
-(``trch_mux_eco2_workload``) and with BIST running (``trch_mux_eco2_bist``).
-The figures below are release 1.4's.
+document, section Transport block), ECO 2, which makes the TAP take a new
+instruction on the falling edge of jtag_tck in Update-IR (section TAP), and
+ECO 3, which lets a queued frame build start at its turn while cell writes
+are being checked (section Egress), laid out afresh. ``make signoff`` builds
+it into build/trch_mux_eco3, and its hand-off views are in
+build/trch_mux_eco3/views. The sign-off runs named here are the whole
+sign-off of release 1.5 (``trch_mux_eco3``, power over the peak workload) and
+its power and IR runs over the sustained workload
+(``trch_mux_eco3_workload``) and with BIST running (``trch_mux_eco3_bist``).
+The figures below are release 1.5's.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a new layout, so every mask and every view changed. The
+Release 1.5 is a new layout, so every mask and every view changed. The
 ports, their pins, their order on each edge and the outline are those of
-release 1.3 (the sign-off's frozen check against release 1.2's layout, which
-release 1.3 kept), and so are the supply taps. What the block does at its
-ports differs from release 1.3 only at jtag_bsr_mode, which now rises or
-falls on the falling edge of jtag_tck in Update-IR, half a cycle before
-release 1.3's. Its output budget is counted as before, from the rising edge,
-so it must reach its load within 4 ns of that falling edge.
+releases 1.3 and 1.4 (the sign-off's frozen check against release 1.2's
+layout, which release 1.3 kept), and so are the supply taps and the scan
+chains' lengths. What the block does at its ports differs from release 1.4
+only in when a frame build starts: at its turn in the queue, whatever ingress
+carries. Release 1.4 held a queued build while any cell write was in its
+three-cycle check, so cell writes sent back to back held it until they
+stopped. A build now applies a cell write whose last word was taken at least
+four cycles before its turn; with no build ahead, that is two edges before
+the edge that samples the slot-0 request. Release 1.4 also applied a write
+taken one edge before that edge, because it held the build for it. Send a
+cell write well ahead of its activation CFN, as the interface requires in
+any case.
 
-.. list-table:: Figures of release 1.4 against release 1.3
+.. list-table:: Figures of release 1.5 against release 1.4
    :header-rows: 1
 
    * - figure
+     - release 1.5
      - release 1.4
-     - release 1.3
      - sign-off run or check
    * - setup, slow corner
+     - func +0.379 ns, shift +1.995 ns
      - func +0.590 ns, shift +0.141 ns
-     - func +0.239 ns, shift +1.569 ns
-     - trch_mux_eco2 slack
+     - trch_mux_eco3 slack
    * - hold, fast corner
+     - shift +0.094 ns, func +0.118 ns
      - shift +0.089 ns, func +0.097 ns
-     - shift +0.101 ns, func +0.122 ns
-     - trch_mux_eco2 slack
+     - trch_mux_eco3 slack
    * - power over the peak workload (first build of peak.hex)
+     - 68.32 mW
      - 68.43 mW
-     - 68.50 mW
-     - trch_mux_eco2 power; release 1.3 by ``--only power,ir``
+     - trch_mux_eco3 power
    * - power over the sustained workload (workload.hex)
+     - 51.71 mW
      - 51.59 mW
-     - 52.03 mW
-     - trch_mux_eco2_workload power
+     - trch_mux_eco3_workload power
    * - power over the BIST run
+     - 23.21 mW
      - 22.86 mW
-     - 23.62 mW
-     - trch_mux_eco2_bist power
+     - trch_mux_eco3_bist power
    * - static drop, peak workload, VDD and VSS
+     - 4.49 and 4.15 mV (0.374% and 0.346%)
      - 4.19 and 4.27 mV (0.349% and 0.356%)
-     - 4.11 and 4.47 mV (0.343% and 0.373%)
-     - trch_mux_eco2 ir
+     - trch_mux_eco3 ir
    * - static drop, sustained workload, VDD and VSS
+     - 4.16 and 3.73 mV (0.347% and 0.311%)
      - 3.96 and 3.68 mV (0.330% and 0.307%)
-     - 3.79 and 3.71 mV (0.316% and 0.309%)
-     - trch_mux_eco2_workload ir
+     - trch_mux_eco3_workload ir
    * - static drop, BIST, VDD and VSS
+     - 1.48 and 1.42 mV (0.123% and 0.119%)
      - 1.44 and 1.85 mV (0.120% and 0.154%)
-     - 1.70 and 1.56 mV (0.142% and 0.130%)
-     - trch_mux_eco2_bist ir
+     - trch_mux_eco3_bist ir
    * - clk skew, slow and fast corner
+     - 0.224 and 0.090 ns
      - 0.215 and 0.096 ns
-     - 0.224 and 0.099 ns
      - ``make layout-checks``
    * - memory clock lead, slow and fast corner
+     - 0.405 to 0.551 ns, 0.170 to 0.245 ns
      - 0.435 to 0.556 ns, 0.175 to 0.230 ns
-     - 0.42 to 0.60 ns, 0.16 to 0.25 ns
      - ``make layout-checks``
+   * - clk latency to the flip-flops, slow and fast corner
+     - 2.241 to 2.770 ns, 0.973 to 1.192 ns
+     - 2.123 to 2.605 ns, 0.920 to 1.140 ns
+     - ``make clock-latency``
    * - free spare cells
-     - 1.73% of the logic instances, every cell within 141.3 um of a group
-     - 1.54%, 143.0 um
+     - 1.73% of the logic instances, every cell within 141.8 um of a group
+     - 1.73%, 141.3 um
      - ``make layout-checks``
    * - decap
      - 70.5% of the free row area
-     - 70.6%
+     - 70.5%
      - ``make layout-checks``
-   * - scan chain 8
-     - 110 flip-flops, seven on the falling edge
-     - 109, two on the falling edge
-     - scan_chains.rpt, ``make scan-sim``
    * - cells from synthesis
-     - 66,104 (63,352 logic cells)
-     - 66,152 (63,446)
-     - trch_mux_eco2 size
+     - 66,228 (63,421 logic cells)
+     - 66,104 (63,352)
+     - trch_mux_eco3 size
 
-To rebuild release 1.3, clone the repository, check out 89349b9, make build/
-empty and run ``make signoff``. Release 1.2 is commit 417dfbc.
+The clk tree's latency rose by 0.12 to 0.17 ns at the slow corner: balance
+your tree against the table under Clocks and resets, not release 1.4's.
+
+To rebuild release 1.4, clone the repository, check out 3a6872f, make build/
+empty and run ``make signoff``. Release 1.3 is commit 89349b9 and release 1.2
+commit 417dfbc.
 
 From release 1.1 (commit 5e14906) to 1.2 the block gates the clocks of its
 load-enable registers and of its lanes' logic over BIST. The pins did not
@@ -121,9 +133,9 @@ from the origin along the edge.
 
 .. include:: integration_pins.rst
 
-``make pin-table DESIGN=build/trch_mux_eco2`` writes this table, the supply
-taps and the macro positions from release 1.4's final DEF. They are the same
-as release 1.3's.
+``make pin-table DESIGN=build/trch_mux_eco3`` writes this table, the supply
+taps and the macro positions from release 1.5's final DEF. They are the same
+as releases 1.3's and 1.4's.
 
 Macros
 ~~~~~~
@@ -210,64 +222,66 @@ the block uses at 1.25 times its power.
      - worst point (um)
      - share of the 2%
    * - peak workload, first build of peak.hex
-     - trch_mux_eco2
-     - 68.43
+     - trch_mux_eco3
+     - 68.32
      - VDD
-     - 4.19
-     - 0.349%
-     - 326.2, 392.6
-     - 21.8%
+     - 4.49
+     - 0.374%
+     - 665.2, 1632.8
+     - 23.4%
    * - peak workload, first build of peak.hex
-     - trch_mux_eco2
-     - 68.43
+     - trch_mux_eco3
+     - 68.32
      - VSS
-     - 4.27
-     - 0.356%
-     - 1804.8, 1130.6
-     - 22.2%
+     - 4.15
+     - 0.346%
+     - 298.6, 1523.3
+     - 21.6%
    * - sustained workload (workload.hex)
-     - trch_mux_eco2_workload
-     - 51.59
+     - trch_mux_eco3_workload
+     - 51.71
      - VDD
-     - 3.96
-     - 0.330%
-     - 653.2, 1550.0
-     - 20.6%
+     - 4.16
+     - 0.347%
+     - 665.2, 1632.8
+     - 21.7%
    * - sustained workload (workload.hex)
-     - trch_mux_eco2_workload
-     - 51.59
+     - trch_mux_eco3_workload
+     - 51.71
      - VSS
-     - 3.68
-     - 0.307%
-     - 170.4, 1318.8
-     - 19.2%
+     - 3.73
+     - 0.311%
+     - 685.4, 177.7
+     - 19.4%
    * - memory BIST (test=bist)
-     - trch_mux_eco2_bist
-     - 22.86
+     - trch_mux_eco3_bist
+     - 23.21
      - VDD
-     - 1.44
-     - 0.120%
-     - 18.5, 846.1
-     - 7.5%
+     - 1.48
+     - 0.123%
+     - 662.6, 1571.9
+     - 7.7%
    * - memory BIST (test=bist)
-     - trch_mux_eco2_bist
-     - 22.86
+     - trch_mux_eco3_bist
+     - 23.21
      - VSS
-     - 1.85
-     - 0.154%
-     - 1801.7, 827.4
-     - 9.7%
+     - 1.42
+     - 0.119%
+     - 2196.0, 351.9
+     - 7.4%
 
-Budget your supply for 68.43 mW while frames are built and every lane codes,
-and 51.59 mW while the lanes code alone. Over the peak workload 27.25 mW is in
+Budget your supply for 68.32 mW while frames are built and every lane codes,
+and 51.71 mW while the lanes code alone. Over the peak workload 27.15 mW is in
 the clock network (the sign-off's own split), 13.86 mW in the SRAMs, whose
 TTI buffer and frame buffer are accessed every cycle of a build, and 0.11 mW
-is leakage. The frame builder alone draws 12.70 mW over a build and 0.70 mW
-over the sustained workload. BIST draws 22.86 mW, since over a memory test
-only the memories, their wrappers and the free-running registers clock. The
-worst points lie at a fill, decap or buffer cell (the coordinates are those
-of the cell's origin). runs/power_window.rst compares the windows on this
-layout and on release 1.3's.
+is leakage. On release 1.4's layout the frame builder alone drew 12.70 mW
+over a build and 0.70 mW over the sustained workload (runs/power_window.rst;
+not measured again on release 1.5's). BIST draws 23.21 mW, since over a
+memory test only the memories, their wrappers and the free-running registers
+clock. The worst points lie at a fill or decap cell, or at a pin of lane 0's
+permutation memory for VDD over both workloads (the coordinates are those of
+the cell's origin). runs/power_window.rst compares the windows on release
+1.4's layout and on release 1.3's.
 
 ``make ir-views SIGNOFF_OUT=build/signoff/RUN`` writes, for one sign-off
 run, ``trch_mux_ir_ACTIVITY.csv`` with the worst drop of each rail and
@@ -286,8 +300,8 @@ the clock pin to the block's registers given below. Inside, most registers
 sit behind one to three clock gates (a unit's, a lane's second one and one
 that synthesis inferred), which the latency includes. For the memories' input
 hold, each SRAM's clock arrives before the mean clock of the registers that
-exchange data with it, by 0.435 to 0.556 ns at the slow corner and 0.175 to
-0.230 ns at the fast corner (``make layout-checks`` on this layout).
+exchange data with it, by 0.405 to 0.551 ns at the slow corner and 0.170 to
+0.245 ns at the fast corner (``make layout-checks`` on this layout).
 
 .. list-table:: Clock latency from the clock pin, func mode, propagated
    :header-rows: 1
@@ -302,31 +316,31 @@ exchange data with it, by 0.435 to 0.556 ns at the slow corner and 0.175 to
    * - clk
      - flip-flops, the 252 spare flip-flops among them
      - 12,658
-     - 2.123
-     - 2.605
-     - 0.920
-     - 1.140
+     - 2.241
+     - 2.770
+     - 0.973
+     - 1.192
    * - clk
      - SRAM clock pins (A_CLK, B_CLK)
      - 16
-     - 1.706
-     - 2.116
-     - 0.758
-     - 0.915
+     - 1.837
+     - 2.268
+     - 0.801
+     - 0.988
    * - jtag_tck (rising edge)
      - flip-flops
      - 103
-     - 0.837
-     - 0.987
-     - 0.368
-     - 0.437
+     - 0.872
+     - 1.029
+     - 0.382
+     - 0.449
    * - jtag_tck (falling edge)
      - u_tap.extest_q, u_tap.ir_update_q[3:0], u_tap.tdo_q, u_tap.tdo_en_q
      - 7
-     - 0.836
-     - 0.987
-     - 0.370
-     - 0.438
+     - 0.883
+     - 1.016
+     - 0.389
+     - 0.451
 
 Min is the earliest arrival and max the latest, with the 5% OCV derates and
 the extracted parasitics of the final layout. ``make clock-latency`` measures
@@ -451,7 +465,7 @@ test input of every clock gate, so that in shift every register clocks.
        (u_tap.extest_q, u_tap.ir_update_q[0] to [3], u_tap.tdo_en_q,
        u_tap.tdo_q)
 
-The flow writes the chain order into ``build/trch_mux_eco2/scan_chains.rpt``. The
+The flow writes the chain order into ``build/trch_mux_eco3/scan_chains.rpt``. The
 scan shift simulation of the routed netlist (``make scan-sim``) is described
 in the Scan shift simulation guide of the tests.
 
@@ -518,7 +532,8 @@ Spare cells and decap
 
 The block contains 1,386 spare cells in 126 groups on a grid of 14 by 9
 points, about 200 um apart, so every logic cell lies within 150 um of a group
-(the farthest at 142.3 um). Each group holds the same 11 cells.
+(the farthest at 141.8 um in this layout). Each group holds the same 11
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -547,14 +562,14 @@ cells that it uses from their tie cells, connects them to the changed logic,
 and reroutes only the changed nets, so the base layers stay as they are.
 
 ``make layout-checks`` on this layout reports the spare cells at 1.73% of the
-logic instances, the farthest logic cell 141.3 um from a group, and decap in
+logic instances, the farthest logic cell 141.8 um from a group, and decap in
 70.5% of the row area that logic leaves free.
 
 Hand-off views
 --------------
 
-``make eco2-views`` writes the views from the final database into
-``build/trch_mux_eco2/views``. It empties the folder first, so you must run ``make
+``make eco3-views`` writes the views from the final database into
+``build/trch_mux_eco3/views``. It empties the folder first, so you must run ``make
 clock-latency`` and ``make ir-views`` after it. Each timing model and each parasitics file is
 written in a run of the router with only its own corner and mode loaded, because with
 several corners loaded the fast model takes the slow corner's delays and hides
@@ -639,15 +654,15 @@ fails on a mismatch or on anything that it cannot read:
      - fast setup
      - fast hold
    * - func
-     - 0.868 (flow 0.868)
+     - 0.437 (flow 0.436)
      - 0.220
-     - 3.002
-     - 0.100
+     - 2.659
+     - 0.102
    * - shift
-     - 0.424
-     - 0.324
-     - 3.396
-     - 0.105
+     - 2.104
+     - 0.305
+     - 3.409
+     - 0.097
 
 These checks do not cover the following, which remain with the chip:
 

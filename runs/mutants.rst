@@ -299,3 +299,17 @@ and this one was not set aside here, for a reason that was not looked into.
        neither reads nor writes, and no output can see it. No bench run was
        written for it.
 
+
+Release 1.5
+-----------
+
+The whole sign-off of trch_mux_eco3 caught 26 of 30 and 17 of 20 in control
+logic, with 2 others proved equivalent and 1 set aside, and so did the
+bench, coverage and mutants run of the same copy before it (``signoff run
+signoff/trch_mux_eco3.toml --only lock,design,bench,coverage,mutants``). The
+mutant set aside is 90 (lane 1's pm_men without reset), by the sign-off's
+rule for a change of a memory's idle pins, as in release 1.3's runs; in
+release 1.4's runs it survived, and why the rule took it in one and not the
+other was not looked into. The survivors are the seven of release 1.3: 4, 14,
+18, 21, 100 and 104 at the same lines, and 111 at ``tm_mux.sv`` line 548,
+which ECO 3 moved by four lines. No new survivor came with ECO 3.

@@ -221,6 +221,17 @@ decisions.
      - 0 (router); sign-off drc passed with fill
      - about 2,846,951 (the sign-off's cell area of 1,546,021 um2 and the
        macros), 56.2% (51.82% at the floorplan)
+   * - release 1.5: release 1.2's RTL with ECO 1, ECO 2 and ECO 3 (frame
+       builds at their turn while cell writes are checked), laid out afresh,
+       8eeb7b6 (``eco_3.rst``, ``release_1_5.rst``)
+     - GDS, views, ``make signoff`` with the whole sign-off of trch_mux_eco3
+     - +0.436 (sign-off +0.379 func, +1.995 shift)
+     - 0
+     - +0.102 (sign-off +0.094, shift)
+     - 0.0992 (108 tracks over on 83 edges after the global route's repair)
+     - 0 (router); sign-off drc passed with fill
+     - about 2,844,383 (the sign-off's cell area of 1,543,454 um2 and the
+       macros), 56.1% (51.85% at the floorplan)
 
 WNS and hold of the routed rows are the ECO stage's own report, extracted
 with the flow's rules, func mode, the hold figure being the worse of the slow

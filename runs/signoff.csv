@@ -58,3 +58,23 @@ trch_mux_eco2,setup_slack_ns,0.14083
 trch_mux_eco2,synth_cells,66104
 trch_mux_eco2,timed_endpoints,45754
 trch_mux_eco2,wire_length_um,5.10537e+06
+trch_mux_eco3,bench_back_to_back_coded_bits_per_cycle,5.7
+trch_mux_eco3,bench_bist_end_ns,394451
+trch_mux_eco3,bench_bist_start_ns,26651
+trch_mux_eco3,bench_burst_end_ns,91171
+trch_mux_eco3,bench_burst_start_ns,10905
+trch_mux_eco3,bench_coded_bits_per_cycle,5.5
+trch_mux_eco3,bench_egress_latency_cycles,3
+trch_mux_eco3,cell_area_um2,1.54345e+06
+trch_mux_eco3,core_area_um2,5.06658e+06
+trch_mux_eco3,die_area_um2,5.16759e+06
+trch_mux_eco3,excepted_endpoints,4274
+trch_mux_eco3,exceptions,9
+trch_mux_eco3,hold_slack_ns,0.093752
+trch_mux_eco3,max_delays_ns,8
+trch_mux_eco3,period_ns,8.138
+trch_mux_eco3,power_mw,68.3159
+trch_mux_eco3,setup_slack_ns,0.378827
+trch_mux_eco3,synth_cells,66228
+trch_mux_eco3,timed_endpoints,45754
+trch_mux_eco3,wire_length_um,5.07112e+06
