@@ -185,6 +185,8 @@ Outside make
   steps, among them the bench, coverage and mutants checks of trch_mux_eco3
   (26 of 30 and 17 of 20). The clone had no lock folder beside it, so its
   lock check read N/A there; the development checkout's runs passed it.
+  Again in a clean clone of 2cf30be (the records), beside the lock folder,
+  with CI=true: 10 of 10 in 1,156 s, the lock check passing.
 - The kit's antenna deck, with a diode counted only on its own net as 'signoff
   help closing' gives it, read release 1.5's GDS (build/trch_mux_eco3/final.gds)
   from 06:13 to 07:08: 31 rules, 0 markers.
