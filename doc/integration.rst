@@ -39,9 +39,10 @@ three-cycle check, so cell writes sent back to back held it until they
 stopped. A build now applies a cell write whose last word was taken at least
 four cycles before its turn; with no build ahead, that is two edges before
 the edge that samples the slot-0 request. Release 1.4 also applied a write
-taken one edge before that edge, because it held the build for it. Send a
-cell write well ahead of its activation CFN, as the interface requires in
-any case.
+taken one edge before that edge, because it held the build for it. A cell
+write applies exactly from its activation CFN if its last word is taken two
+edges or more before the edge that samples the slot-0 request of the frame
+before.
 
 .. list-table:: Figures of release 1.5 against release 1.4
    :header-rows: 1

@@ -382,9 +382,9 @@ pending set. It becomes the cell's current set at the first build of a
 frame m with (m - activation CFN) mod 256 below 128, that is, from the
 activation CFN on. The build copies the current set into the shadow set of
 its frame buffer, and egress reads only that shadow set while the frame is
-on air. So a change of TFCI or frame size applies exactly from the frame
-with the activation CFN, and every slot of the frames before it keeps the
-old values.
+on air. So a change of TFCI or frame size that counts for the build of the
+frame with the activation CFN (below) applies exactly from that frame, and
+every slot of the frames before it keeps the old values.
 
 A build applies a cell write whose last word was taken at least four cycles
 before the build's turn in the queue. With no build ahead, the turn comes two
@@ -694,7 +694,9 @@ only once the block's last bit has been written.
      - the write waits until the build has finished and applies from the
        next build
    * - a cell write and a frame of that cell on air or being built
-     - the write goes to the pending set, applied at the activation CFN
+     - the write goes to the pending set; a build that has taken its turn
+       keeps the set it chose, so the write applies from the cell's next
+       build of a frame from the activation CFN on
    * - a frame build and an egress read on one frame buffer
      - the egress read wins, the build waits a cycle. From the start of a
        build until its end, requests for the frame that its buffer held and
